@@ -1,0 +1,385 @@
+Hosta-TRA interface
+===================
+
+Hosta-TRA keeps the sum of the congestion-control rates of every tenant's flows and, on each reallocation, sends one allowance per tenant. This page gives what is seen at the ports and in the registers, fully enough to build a testbench from. The internal design is in the specification.
+
+Rates, caps, the capacity and allowances share one unit of 4 Mb/s, so the 400 Gb/s host port is 100,000.
+
+Ports
+-----
+
+All signals are active high unless the name ends in ``_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 900 MHz (1.111 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - north
+     - APB clock, 200 MHz (5.0 ns), asynchronous to ``clk``
+   * - ``prst_n``
+     - in
+     - 1
+     - async
+     - north
+     - APB reset
+   * - ``upd_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - rate update offered
+   * - ``upd_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - rate update taken
+   * - ``upd_data``
+     - in
+     - 40
+     - clk
+     - west
+     - rate update
+   * - ``alw_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - allowance offered
+   * - ``alw_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - allowance taken
+   * - ``alw_data``
+     - out
+     - 40
+     - clk
+     - east
+     - allowance
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - north
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - north
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - north
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - pclk
+     - north
+     - byte strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - pclk
+     - north
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - north
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - north
+     - APB4 response
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - north
+     - interrupt, level
+   * - ``scan_en``
+     - in
+     - 1
+     - (shift)
+     - north
+     - scan enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - (shift)
+     - north
+     - scan chain inputs, 0 in functional use
+   * - ``scan_out``
+     - out
+     - 8
+     - (shift)
+     - north
+     - scan chain outputs, low in the RTL
+
+Rate updates
+------------
+
+An update is taken at a rising edge of ``clk`` where ``upd_valid`` and ``upd_ready`` are both high. ``upd_valid`` may rise at any time and must stay high, with ``upd_data`` unchanged, until the update is taken. ``upd_ready`` does not wait for ``upd_valid``.
+
+.. list-table:: ``upd_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39:38
+     - ``op``
+     - 01 install, 10 update, 11 remove, 00 illegal
+   * - 37:26
+     - ``flow``
+     - flow index, 0 to 4,095
+   * - 25:17
+     - ``tenant``
+     - tenant of the flow, install only (ignored otherwise)
+   * - 16:0
+     - ``rate``
+     - new rate, install and update only (ignored otherwise)
+
+Each of the 4,096 flows is invalid after reset. An install makes an invalid flow valid with the given tenant and rate. An update changes the rate of a valid flow. A remove makes a valid flow invalid. The sum of tenant t is the sum of the rates of its valid flows.
+
+These are errors: an install of a valid flow, an update or remove of an invalid flow, and op 00. An error changes no flow and no sum, adds one to ``ERR_COUNT``, and sets its bit in ``INT_STATUS``.
+
+``upd_ready`` is low in the cycle after every taken update, so at most one update is taken every two cycles. It is also low while the core is in reset or initialisation, and while the block holds back because the coalescing file is full. With no more distinct tenants in flight than the coalescing file has entries (16), and outside the first pass of a reallocation, the block takes one update every two cycles without a break. During the first pass a stream of updates for distinct tenants that all fall in one sum bank (all even or all odd) is taken at a lower rate, given in the specification.
+
+An update is part of every later read of its tenant's sum (``TENANT_SUM``) once the read starts at least 8 cycles after the update was taken. Updates of one flow take effect in the order they were taken. Updates of different flows are independent, so their order does not matter to any sum.
+
+Allowances
+----------
+
+A word is sent at a rising edge of ``clk`` where ``alw_valid`` and ``alw_ready`` are both high. Once ``alw_valid`` is high it stays high, with ``alw_data`` unchanged, until the word is taken. ``alw_valid`` does not wait for ``alw_ready``.
+
+.. list-table:: ``alw_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39:36
+     - ``epoch``
+     - epoch of the reallocation (``STATUS.EPOCH``)
+   * - 35
+     - ``last``
+     - tenant 511, the last word of the reallocation
+   * - 34
+     - ``satisfied``
+     - the allowance equals the demand
+   * - 33
+     - ``capped``
+     - the demand is above the cap
+   * - 32:24
+     - ``tenant``
+     - tenant, 0 to 511
+   * - 23:0
+     - ``allowance``
+     - allowance A
+
+A completed reallocation sends 512 words, for tenants 0 to 511 in order, with ``last`` on tenant 511 alone. With ``alw_ready`` held high the words follow at one a cycle once the output pass is running.
+
+Allocation
+----------
+
+A reallocation starts when ``CTRL.START`` is written with 1, or when the timer expires with ``CTRL.TIMER_EN`` set. A start that comes while a reallocation runs is held (one at most) and begins when the running one ends. ``STATUS.EPOCH`` is incremented at each start, so the first reallocation after a core reset has epoch 1.
+
+For each tenant t, with cap C and weight w from ``PARAM[t]``:
+
+* D is the tenant's sum, limited to 2^24 - 1, taken at the tenant's snapshot point (below).
+* B = min(D, C) and E = D - B.
+
+With P the ``CAPACITY`` register at the start:
+
+1. Pass 1 forms L1 = max(0, P - sum of B over all tenants) and W1 = sum of w over the tenants with E > 0. The share s1 is floor(L1 / W1), or 0 when W1 is 0.
+2. In pass k (2 or 3), a tenant is satisfied when 0 < E <= w * s(k-1), and stays satisfied. Lk is L1 less the E of every satisfied tenant, and Wk is W1 less the w of every satisfied tenant. The share sk is floor(Lk / Wk), or s(k-1) when Wk is 0.
+3. The output pass follows pass 1 when W1 is 0, follows pass 2 or 3 when that pass satisfied no new tenant or left Wk at 0, and otherwise follows pass 3. With s the last share, each tenant gets A = B + min(E, w * s).
+
+A tenant at or under its cap therefore gets exactly its demand. The share never falls from one pass to the next, and the sum of the allowances never exceeds max(P, sum of B). The result is the four-pass result defined here, which can differ from exact water-filling: a tenant first satisfied in the output pass leaves part of its share unused. ``STATUS.CONVERGED`` is set when no tenant was first satisfied in the output pass, and ``REMAINDER`` holds max(0, P - sum of A).
+
+In an allowance word, ``capped`` is E > 0 and ``satisfied`` is A = D.
+
+Example. P = 100, tenant 0 has C = 10, w = 1, D = 20 and tenant 1 has C = 10, w = 1, D = 70. All other tenants have D = 0. Pass 1 gives E = 10 and 60, L1 = 80, W1 = 2 and s1 = 40. Pass 2 satisfies tenant 0, so L2 = 70, W2 = 1 and s2 = 70. Pass 3 satisfies tenant 1, so W3 = 0 and s3 stays 70. The output pass gives 20 and 70, ``CONVERGED`` is 1 and ``REMAINDER`` is 10.
+
+Snapshot point
+--------------
+
+Each tenant's demand is taken from its sum at one clock edge of the first pass, its snapshot point. It includes exactly the updates taken at or before that edge. Snapshot points lie at or after the start and increase with the tenant index, and the first pass ends within 1,000 cycles of the start. A test can therefore check that each D equals the tenant's sum after some prefix, in the order taken, of the updates taken during the first pass, with every update taken before the start included and a later cut never belonging to a lower tenant.
+
+Abort
+-----
+
+Writing ``CTRL.ABORT`` with 1 ends a running reallocation at once. Words already queued for the output but not yet offered are discarded. A word already offered on ``alw_valid`` stays offered until it is taken. An aborted reallocation therefore ends without a ``last`` word, and its epoch is not used again. ``STATUS.ABORTED`` is set, and ``REMAINDER``, ``SHARE`` and ``STATUS.CONVERGED`` keep the values of the last completed reallocation. An abort with no reallocation running does nothing.
+
+APB registers
+-------------
+
+Every access is a standard APB4 transfer. ``apb_pready`` is low for a few ``pclk`` cycles on every access, because the registers are in the core clock domain. ``apb_pprot`` is ignored. ``apb_pstrb`` selects the bytes written in every writable register. Unmapped addresses complete with ``apb_pslverr`` high, have no effect and read 0. A write to a read-only register completes with ``apb_pslverr`` high and has no effect. Fields not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``TIMER_EN``, 8 ``START`` (write 1, reads 0), 9 ``ABORT`` (write 1, reads 0)
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 ``BUSY``, 1 ``PENDING``, 2 ``CONVERGED``, 3 ``ABORTED``, 4 ``START_HELD``, 11:8 ``EPOCH``
+   * - 0x008
+     - ``INT_STATUS``
+     - W1C
+     - 0
+     - 0 ``ERR_INSTALL``, 1 ``ERR_UPDATE``, 2 ``ERR_REMOVE``, 3 ``ERR_OP``, 4 ``PARAM_DROP``, 5 ``DONE``
+   * - 0x00C
+     - ``INT_ENABLE``
+     - RW
+     - 0
+     - the bits of ``INT_STATUS``
+   * - 0x010
+     - ``ERR_COUNT``
+     - RO, write clears
+     - 0
+     - 15:0 errors, saturating at 65,535
+   * - 0x014
+     - ``CAPACITY``
+     - RW
+     - 100,000
+     - 23:0 P
+   * - 0x018
+     - ``PERIOD``
+     - RW
+     - 4,096
+     - 19:0 timer period in ``clk`` cycles
+   * - 0x01C
+     - ``REMAINDER``
+     - RO
+     - 0
+     - 23:0 max(0, P - sum of A) of the last completed reallocation
+   * - 0x020
+     - ``TENANT_SEL``
+     - RW
+     - 0
+     - 8:0 tenant for the next two registers
+   * - 0x024
+     - ``TENANT_SUM``
+     - RO
+     - 
+     - 31:0 sum of the selected tenant, two's complement
+   * - 0x028
+     - ``TENANT_DEMAND``
+     - RO
+     - 
+     - 23:0 demand D of the selected tenant at its last snapshot
+   * - 0x02C
+     - ``SHARE``
+     - RO
+     - 0
+     - 23:0 the last share s of the last completed reallocation
+   * - 0x030
+     - ``REALLOC_CYCLES``
+     - RO
+     - 0
+     - 15:0 ``clk`` cycles from start to end of the last completed reallocation, saturating
+   * - 0x800 + 4t
+     - ``PARAM[t]``
+     - RW
+     - 0
+     - 23:0 cap C, 31:24 weight w of tenant t (t = 0 to 511)
+
+``STATUS.BUSY`` is high from the start of a reallocation until its last word is taken or it is aborted. ``STATUS.PENDING`` is high while a parameter write waits for the end of a reallocation. ``INT_STATUS.DONE`` is set when a reallocation completes or is aborted.
+
+``irq`` is high while any bit is set in both ``INT_STATUS`` and ``INT_ENABLE``. It follows the registers within a few ``pclk`` cycles, so software must read ``INT_STATUS`` after clearing a bit rather than rely on ``irq`` falling at once.
+
+``ERR_COUNT`` is cleared by any write, whatever the data, and the write completes without error.
+
+The timer counts ``clk`` cycles while ``CTRL.TIMER_EN`` is set, and restarts from 0 when a reallocation starts or the bit is set. When it reaches ``PERIOD`` it requests a start. A ``PERIOD`` of 0 requests a new start as soon as the last one ends, so reallocations run back to back.
+
+Parameter and sum accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``PARAM[t]`` and ``TENANT_DEMAND`` live in the parameter banks, and ``TENANT_SUM`` in the sum banks, which the reallocation also uses. The outcome of each meeting is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - With no reallocation running
+     - While a reallocation runs
+   * - ``PARAM[t]`` write
+     - written before ``apb_pready``
+     - completes at once into a one-entry pending register, which is written to the bank when the reallocation ends (completes or is aborted), so every pass sees one set of parameters
+   * - ``PARAM[t]`` write, pending register full
+     - 
+     - completes at once with ``apb_pslverr`` high, has no effect and sets ``INT_STATUS.PARAM_DROP``
+   * - ``PARAM[t]`` read
+     - the bank's value
+     - waits until the first pass ends; returns the bank's value with a pending write to the same tenant merged in
+   * - ``TENANT_SUM`` read
+     - the exact sum, with every update taken at least 8 cycles before the read started
+     - waits until the first pass ends, then as without a reallocation
+   * - ``TENANT_DEMAND`` read
+     - the last snapshot of the tenant
+     - waits until the first pass ends; gives this reallocation's snapshot
+   * - other registers
+     - at once
+     - at once
+
+No access waits for more than 1,000 ``clk`` cycles plus the synchronisation between the clocks, whatever the update stream. A reallocation held up by ``alw_ready`` can always be ended by ``CTRL.ABORT``, because no write waits on the reallocation.
+
+A reallocation that starts while a parameter write to the bank is under way begins after that write, so the write is seen by every pass.
+
+Reset and initialisation
+------------------------
+
+Both resets are asserted asynchronously and are active low. ``rst_n`` must be held low for at least 4 cycles of ``clk``, and ``prst_n`` for at least 4 cycles of ``pclk``. Each clock must run during its reset.
+
+A core reset (``rst_n``) clears every register of the core and then clears all twelve memories in an initialisation of 256 cycles. From the second rising edge of ``clk`` after ``rst_n`` falls until initialisation ends, ``upd_ready`` and ``alw_valid`` are low and all flows are invalid. Initialisation ends at most 270 cycles after ``rst_n`` rises. Afterwards every flow is invalid, every sum, cap, weight and demand is 0, and every register has its reset value. Updates taken or words offered before the reset are lost. An APB transfer that is in progress in the core when ``rst_n`` falls completes with ``apb_pslverr`` high and has no effect. A transfer that starts during the reset or the initialisation waits and completes normally after it.
+
+An APB reset (``prst_n``) clears only the APB side of the clock-domain bridge and the ``irq`` output, which is low during it. ``apb_pready`` is low during it. A transfer whose access phase is under way when ``prst_n`` falls is either carried out whole in the core or not at all, and if ``apb_penable`` is still high after the reset it is completed with ``apb_pslverr`` high. The core's registers, memories and traffic on the update and allowance ports are not affected.
+
+Both resets together act as each alone.
+
+Scan
+----
+
+``scan_en``, ``scan_in`` and ``scan_out`` are for manufacturing test. In functional use ``scan_en`` and ``scan_in`` are held low. ``scan_out`` is driven low in the RTL and joined to the chains in the netlist.

@@ -19,3 +19,4 @@ run() {
 run div_mul "$here/div_mul_tb.sv" "$rtl/tra_div24.v" "$rtl/tra_mul8x24.v"
 run sweep "$here/sweep_tb.sv" "$here/models/fakeram_256x64.v" "$rtl/tra_sram_256x64.v" \
   "$rtl/tra_div24.v" "$rtl/tra_mul8x24.v" "$rtl/tra_sweep.v" "$rtl/tra_param_banks.v" "$rtl/tra_alw_out.v"
+run apb "$here/apb_tb.sv" "$rtl/tra_sync.v" "$rtl/tra_reset_sync.v" "$rtl/tra_apb_bridge.v" "$rtl/tra_apb_regs.v"

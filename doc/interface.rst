@@ -228,7 +228,7 @@ With P the ``CAPACITY`` register at the start:
 
 A tenant at or under its cap therefore gets exactly its demand. The share never falls from one pass to the next, and the sum of the allowances never exceeds max(P, sum of B). The result is the four-pass result defined here, which can differ from exact water-filling: a tenant first satisfied in the output pass leaves part of its share unused. ``STATUS.CONVERGED`` is set when no tenant was first satisfied in the output pass, and ``REMAINDER`` holds max(0, P - sum of A).
 
-In an allowance word, ``capped`` is E > 0 and ``satisfied`` is A = D.
+In an allowance word, ``capped`` is E > 0 and ``satisfied`` is A = D, so ``satisfied`` is 1 for every tenant at or under its cap, D = 0 included. ``STATUS.CONVERGED`` uses the passes' meaning of satisfied (0 < E <= w x s).
 
 Example. P = 100, tenant 0 has C = 10, w = 1, D = 20 and tenant 1 has C = 10, w = 1, D = 70. All other tenants have D = 0. Pass 1 gives E = 10 and 60, L1 = 80, W1 = 2 and s1 = 40. Pass 2 satisfies tenant 0, so L2 = 70, W2 = 1 and s2 = 70. Pass 3 satisfies tenant 1, so W3 = 0 and s3 stays 70. The output pass gives 20 and 70, ``CONVERGED`` is 1 and ``REMAINDER`` is 10.
 
@@ -245,7 +245,7 @@ Writing ``CTRL.ABORT`` with 1 ends a running reallocation at once. Words already
 APB registers
 -------------
 
-Every access is a standard APB4 transfer. ``apb_pready`` is low for a few ``pclk`` cycles on every access, because the registers are in the core clock domain. ``apb_pprot`` is ignored. ``apb_pstrb`` selects the bytes written in every writable register. Unmapped addresses complete with ``apb_pslverr`` high, have no effect and read 0. A write to a read-only register completes with ``apb_pslverr`` high and has no effect. Fields not listed read 0.
+Every access is a standard APB4 transfer. ``apb_pready`` is low for a few ``pclk`` cycles on every access, because the registers are in the core clock domain. ``apb_pprot`` is ignored. ``apb_pstrb`` selects the bytes written in every writable register. Unmapped addresses, and addresses whose two low bits are not 0, complete with ``apb_pslverr`` high, have no effect and read 0. A write to a read-only register completes with ``apb_pslverr`` high and has no effect. Fields not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +326,13 @@ Every access is a standard APB4 transfer. ``apb_pready`` is low for a few ``pclk
      - 0
      - 23:0 cap C, 31:24 weight w of tenant t (t = 0 to 511)
 
-``STATUS.BUSY`` is high from the start of a reallocation until its last word is taken or it is aborted. ``STATUS.PENDING`` is high while a parameter write waits for the end of a reallocation. ``INT_STATUS.DONE`` is set when a reallocation completes or is aborted.
+``STATUS.BUSY`` is high from the start of a reallocation until its last word is taken or it is aborted. A reallocation completes when its last word is taken: ``REMAINDER``, ``SHARE``, ``STATUS.CONVERGED`` and ``INT_STATUS.DONE`` are updated then, and a pending parameter write is applied. ``STATUS.ABORTED`` is cleared at the next start. ``STATUS.EPOCH`` counts modulo 16.
+
+``CTRL.START`` and ``CTRL.ABORT`` act only when byte 1 is strobed. Written together, the running reallocation is aborted and a new one is started. A start request that finds one already held is dropped. A held start begins as soon as the running reallocation completes or is aborted. ``INT_STATUS`` clears only the strobed bytes. A parameter write with no byte strobed still takes the pending register during a reallocation. ``STATUS.PENDING`` is high while a parameter write waits for the end of a reallocation. ``INT_STATUS.DONE`` is set when a reallocation completes or is aborted.
 
 ``irq`` is high while any bit is set in both ``INT_STATUS`` and ``INT_ENABLE``. It follows the registers within a few ``pclk`` cycles, so software must read ``INT_STATUS`` after clearing a bit rather than rely on ``irq`` falling at once.
 
-``ERR_COUNT`` is cleared by any write, whatever the data, and the write completes without error.
+``ERR_COUNT`` is cleared by any write, whatever the data and strobes, and the write completes without error. When an update error and a write that clears ``ERR_COUNT`` or an ``INT_STATUS`` bit meet in one cycle, the order is free: the error may be counted or not.
 
 The timer counts ``clk`` cycles while ``CTRL.TIMER_EN`` is set, and restarts from 0 when a reallocation starts or the bit is set. When it reaches ``PERIOD`` it requests a start. A ``PERIOD`` of 0 requests a new start as soon as the last one ends, so reallocations run back to back.
 

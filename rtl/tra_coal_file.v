@@ -16,7 +16,7 @@ module tra_coal_file #(
   input  wire [8:0]               merge_tenant,
   input  wire [17:0]              merge_delta,
   output wire                     merge_done,
-  output wire [COAL_ENTRIES-1:0]  merge_write,
+  output wire [COAL_ENTRIES-1:0]  merge_join,
 
   // sweep search port
   input  wire [8:0]               search_tenant,
@@ -92,11 +92,18 @@ module tra_coal_file #(
     end
   end
 
-  // A zero delta writes nothing. With no match it is dropped, and with a match
-  // it leaves the entry as it is.
+  // A zero delta sets no valid bit. With no match it is dropped, and with a
+  // match it leaves the entry as it is.
+  wire                    merge_nonzero = merge_valid & ~merge_zero;
   wire [COAL_ENTRIES-1:0] allocate = first_free & {COAL_ENTRIES{~any_hit}};
+  wire [COAL_ENTRIES-1:0] merge_set = {COAL_ENTRIES{merge_nonzero}} & (merge_hit | allocate);
 
-  assign merge_write = {COAL_ENTRIES{merge_valid & ~merge_zero}} & (merge_hit | allocate);
+  // Tag and delta are written into the first free entry on every merge,
+  // because a free entry's contents are unused. This keeps the slow any_hit
+  // off the enables of the wide registers.
+  wire [COAL_ENTRIES-1:0] merge_load = {COAL_ENTRIES{merge_valid}} & (merge_hit | first_free);
+
+  assign merge_join = {COAL_ENTRIES{merge_nonzero}} & merge_hit;
   assign merge_done = merge_valid & (merge_zero | any_hit | any_free);
 
   // drain write
@@ -109,7 +116,7 @@ module tra_coal_file #(
       always @(posedge clk_upd) begin
         if (core_reset) begin
           valid[i] <= 1'b0;
-        end else if (merge_write[i]) begin
+        end else if (merge_set[i]) begin
           valid[i] <= 1'b1;
         end else if (drain_write_select[i] & drain_zero) begin
           valid[i] <= 1'b0;
@@ -117,13 +124,13 @@ module tra_coal_file #(
       end
 
       always @(posedge clk_upd) begin
-        if (merge_write[i]) begin
+        if (merge_load[i]) begin
           tenant[i] <= merge_tenant;
         end
       end
 
       always @(posedge clk_upd) begin
-        if (merge_write[i]) begin
+        if (merge_load[i]) begin
           delta[i] <= merge_sum;
         end else if (drain_write_select[i]) begin
           delta[i] <= drain_write_delta;

@@ -43,7 +43,7 @@ module tra_sum_banks #(
   input  wire                     file_any_valid,
   input  wire                     few_free,
   input  wire [17:0]              merge_delta,
-  input  wire [COAL_ENTRIES-1:0]  merge_write,
+  input  wire [COAL_ENTRIES-1:0]  merge_join,
 
   // merge queue
   input  wire [1:0]               queue_valid,
@@ -159,8 +159,8 @@ module tra_sum_banks #(
 
   generate
     for (b = 0; b < 2; b = b + 1) begin : engine
-      wire merged_at_pick = |(merge_write & choice[b]);
-      wire merged_in_flight = |(merge_write & engine_entry[b]);
+      wire merged_at_pick = |(merge_join & choice[b]);
+      wire merged_in_flight = |(merge_join & engine_entry[b]);
       wire [31:0] bank_word = read_last[b] ? bank_read_data[b] : engine_sum[b];
 
       // Read data feeds this adder directly when the write follows the read

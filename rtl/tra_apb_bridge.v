@@ -1,9 +1,10 @@
 // APB4 slave on pclk and a four-phase request/acknowledge bridge into the
 // core clock. The pclk half captures a transfer at its first access edge and
-// raises request; the core half copies the payload, runs the access and
-// raises acknowledge with the response; each side drops its level after it
-// sees the other's. Only the request, acknowledge and irq levels cross, each
-// through tra_sync, and every multi-bit value is held while its level is up.
+// raises request. The core half copies the payload, runs the access and
+// raises acknowledge with the response, and each side drops its level after
+// it sees the other's. Only the request, acknowledge and irq levels cross,
+// each through tra_sync, and every multi-bit value is held while its level
+// is up.
 module tra_apb_bridge (
   // APB side
   input  wire        pclk,
@@ -139,7 +140,7 @@ module tra_apb_bridge (
     end
   end
 
-  // Payload, never reset; it changes only while request is low
+  // Payload, not reset, loaded only at the edge that raises request
   always @(posedge apb_clk) begin
     if (access_phase & setup_seen & ~active & ~apb_pready & ~acknowledge_sync & ~request) begin
       write_q <= apb_pwrite;

@@ -1,6 +1,6 @@
 // APB register map in the core clock domain.
 // The bridge hands over one access at a time. Most registers answer in the
-// next cycle; PARAM and TENANT_DEMAND go to the parameter banks and
+// next cycle. PARAM and TENANT_DEMAND go to the parameter banks and
 // TENANT_SUM to the sum banks, and those accesses wait for their answer.
 module tra_apb_regs (
   input  wire        clk,

@@ -349,7 +349,7 @@ module tra_sweep #(
     r_weight <= param_read_data[31:24];
   end
 
-  // Stage E: base and excess; the multiply starts here
+  // Stage E: base and excess, multiply starts
   wire [24:0] difference = {1'b0, r_demand} - {1'b0, r_cap};
 
   always @(posedge clk) begin

@@ -93,20 +93,6 @@ module tra_sum_banks #(
   assign bank_search[0] = search_take & ~search_tenant[0];
   assign bank_search[1] = search_take & search_tenant[0];
 
-  // Pass-1 stall. One stall gives both banks' edge to the drain, and two
-  // cycles without a stall follow, so at most one request in three stalls.
-  reg stall_previous;
-
-  always @(posedge clk_sum) begin
-    if (core_reset) begin
-      snap_stall <= 1'b0;
-      stall_previous <= 1'b0;
-    end else begin
-      snap_stall <= first_pass & snap_request & few_free & ~snap_stall & ~stall_previous;
-      stall_previous <= snap_stall;
-    end
-  end
-
   // drain engines, 0 for even tenants and 1 for odd
   reg [1:0]              engine_picked;
   reg [1:0]              engine_read;
@@ -123,8 +109,39 @@ module tra_sum_banks #(
   wire [1:0] drain_free = {2{~init_busy}} & ~bank_search;
   wire [1:0] read_now = engine_picked & drain_free;
   wire [1:0] write_want = engine_read & drain_free;
-  wire [1:0] write_now = {write_want[1] & ~write_want[0], write_want[0]};
+
+  // One drain write an edge. When both engines want it, the loser of the
+  // last such meeting goes first.
+  reg        write_turn;
+  wire       write_meet = write_want[0] & write_want[1];
+  wire [1:0] write_now = write_meet ? {write_turn, ~write_turn} : write_want;
+
+  always @(posedge clk_sum) begin
+    if (core_reset) begin
+      write_turn <= 1'b0;
+    end else if (write_meet) begin
+      write_turn <= ~write_turn;
+    end
+  end
+
   wire [1:0] engine_open = ~engine_picked & (~engine_read | write_now);
+  wire [1:0] engine_read_next = read_now | (engine_read & ~write_now);
+
+  // Pass-1 stall. A stall gives both banks' edge to the drain, and no stall
+  // follows within two cycles, so at most one cycle in three stalls. No stall
+  // is raised for an edge at which both engines wait to write, because only
+  // one could use it and the other would lose a bank edge.
+  reg stall_previous;
+
+  always @(posedge clk_sum) begin
+    if (core_reset) begin
+      snap_stall <= 1'b0;
+      stall_previous <= 1'b0;
+    end else begin
+      snap_stall <= first_pass & snap_request & few_free & ~snap_stall & ~stall_previous & ~(&engine_read_next);
+      stall_previous <= snap_stall;
+    end
+  end
 
   // D1 pick, round robin within the bank from the last pick
   wire [COAL_ENTRIES-1:0] candidates [0:1];
@@ -144,12 +161,14 @@ module tra_sum_banks #(
     end
   endgenerate
 
-  // The drain read port serves one pick an edge, engine 0 first.
-  wire [1:0] pick_now = {want_pick[1] & ~want_pick[0], want_pick[0]};
+  // The drain read port serves one pick an edge. An engine that writes at
+  // this edge picks first, so a busy engine never waits for its next entry.
+  wire       pick_first_odd = write_now[1];
+  wire [1:0] pick_now = pick_first_odd ? {want_pick[1], want_pick[0] & ~want_pick[1]} : {want_pick[1] & ~want_pick[0], want_pick[0]};
 
-  assign drain_read_select = pick_now[0] ? choice[0] : choice[1];
+  assign drain_read_select = pick_now[1] ? choice[1] : choice[0];
 
-  // One drain write an edge, so the entry keeps what was merged since D1.
+  // The entry keeps what was merged since D1.
   assign drain_write_select = ({COAL_ENTRIES{write_now[0]}} & engine_entry[0]) | ({COAL_ENTRIES{write_now[1]}} & engine_entry[1]);
   assign drain_write_delta = write_now[0] ? engine_left[0] : engine_left[1];
 

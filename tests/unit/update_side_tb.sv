@@ -225,6 +225,11 @@ module update_side_tb;
   int snapshots;
   int sum_reads;
   longint largest_delta;
+  int     capture_age [COAL_ENTRIES];
+  int     capture_merges [COAL_ENTRIES];
+  int     longest_wait;
+  int     most_merges;
+  int     lost_edges;
 
   // sweep stand-in
   logic sweep_run;
@@ -450,6 +455,35 @@ module update_side_tb;
     if (u_sum_banks.write_now[0] & u_sum_banks.write_now[1]) begin
       fail("two drain writes at one edge");
     end
+
+    // In pass 1 an engine with a pending access uses every free edge of its bank.
+    for (int b = 0; b < 2; b++) begin
+      if (first_pass & snap_request & ~snap_stall & u_sum_banks.drain_free[b] & u_sum_banks.engine_read[b] & ~u_sum_banks.write_now[b]) begin
+        lost_edges++;
+        fail($sformatf("engine %0d lost a free bank edge in pass 1", b));
+      end
+    end
+
+    // edges and merges between captures of one entry
+    for (int i = 0; i < COAL_ENTRIES; i++) begin
+      bit picked;
+      picked = (u_sum_banks.pick_now[0] & u_sum_banks.choice[0][i]) | (u_sum_banks.pick_now[1] & u_sum_banks.choice[1][i]);
+      if (!u_coal_file.valid[i] | picked) begin
+        capture_age[i] = 0;
+        capture_merges[i] = 0;
+      end else begin
+        capture_age[i]++;
+      end
+      if (merge_join[i] | (u_coal_file.merge_set[i] & ~u_coal_file.valid[i])) begin
+        capture_merges[i]++;
+      end
+      if (capture_age[i] > longest_wait) begin
+        longest_wait = capture_age[i];
+      end
+      if (capture_merges[i] > most_merges) begin
+        most_merges = capture_merges[i];
+      end
+    end
     for (int i = 0; i < COAL_ENTRIES; i++) begin
       longint size;
       if (u_coal_file.valid[i]) begin
@@ -574,6 +608,9 @@ module update_side_tb;
     int stalls_before;
     int flow;
 
+    if ($value$plusargs("seed=%d", flow)) begin
+      void'($urandom(flow));
+    end
     cycle = 0;
     failures = 0;
     last_accept = -10;
@@ -714,6 +751,13 @@ module update_side_tb;
     measure_pass("installs into one tenant in pass 1", rate);
     offers.delete();
     $display("largest held delta %0d, limit %0d", largest_delta, (longint'(1) << (DELTA_WIDTH - 1)) - 1);
+    $display("longest wait between captures %0d edges (bound %0d), most merges %0d (bound %0d)", longest_wait, 4 * COAL_ENTRIES, most_merges, 2 * COAL_ENTRIES + 1);
+    if (longest_wait > 4 * COAL_ENTRIES | most_merges > 2 * COAL_ENTRIES + 1) begin
+      fail("an entry waited longer between captures than the bound");
+    end
+    if (largest_delta > longint'(2 * COAL_ENTRIES + 2) * 131071) begin
+      fail("a held delta above (2 x entries + 2) merges of 131,071");
+    end
     check_idle("one tenant in pass 1");
     check_sums("one tenant in pass 1");
 

@@ -16,15 +16,35 @@ module tra_flow_table (
 
   wire [2:0] macro = table_flow[11:9];
   wire [7:0] word = table_flow[8:1];
-  wire       half = table_flow[0];
+
+  // The read registers its SRAM as a one-hot select and its half, so the
+  // read mux and the write-back at the next edge start from flops.
+  reg [7:0] read_macro;
+  reg       read_half;
+
+  always @(posedge clk_upd) begin
+    if (table_read) begin
+      read_macro <= 8'd1 << macro;
+      read_half <= table_flow[0];
+    end
+  end
 
   wire [511:0] read_words;
-  wire [63:0]  read_word = read_words[macro * 64 +: 64];
+  reg  [63:0]  read_word;
 
-  assign table_read_entry = half ? read_word[63:32] : read_word[31:0];
+  always @* begin : read_mux
+    integer k;
+
+    read_word = 64'd0;
+    for (k = 0; k < 8; k = k + 1) begin
+      read_word = read_word | ({64{read_macro[k]}} & read_words[k * 64 +: 64]);
+    end
+  end
+
+  assign table_read_entry = read_half ? read_word[63:32] : read_word[31:0];
 
   // read-modify-write of one half
-  wire [63:0] merged_word = half ? {table_write_entry, read_word[31:0]} : {read_word[63:32], table_write_entry};
+  wire [63:0] merged_word = read_half ? {table_write_entry, read_word[31:0]} : {read_word[63:32], table_write_entry};
 
   wire [7:0]  address = init_busy ? init_address : word;
   wire [63:0] write_word = init_busy ? 64'd0 : merged_word;
@@ -33,7 +53,7 @@ module tra_flow_table (
   genvar i;
   generate
     for (i = 0; i < 8; i = i + 1) begin : ft
-      wire enable = init_busy | ((table_read | table_write) & (macro == i));
+      wire enable = init_busy | (table_read & (macro == i)) | (table_write & read_macro[i]);
 
       tra_sram_256x64 u_sram (
         .clk        (clk_upd),

@@ -230,6 +230,8 @@ module update_side_tb;
   int     longest_wait;
   int     most_merges;
   int     lost_edges;
+  int     write_meets;
+  int     stalls_withheld;
 
   // sweep stand-in
   logic sweep_run;
@@ -448,6 +450,12 @@ module update_side_tb;
     end
     if (merge_valid & ~merge_done) begin
       merge_holds++;
+    end
+    if (u_sum_banks.write_meet) begin
+      write_meets++;
+    end
+    if (first_pass & snap_request & few_free & ~snap_stall & ~u_sum_banks.stall_previous & (&u_sum_banks.engine_read_next)) begin
+      stalls_withheld++;
     end
     if (merge_valid & u_coal_file.merge_zero & ~u_coal_file.any_hit) begin
       zero_drops++;
@@ -750,16 +758,26 @@ module update_side_tb;
     end
     measure_pass("installs into one tenant in pass 1", rate);
     offers.delete();
-    $display("largest held delta %0d, limit %0d", largest_delta, (longint'(1) << (DELTA_WIDTH - 1)) - 1);
-    $display("longest wait between captures %0d edges (bound %0d), most merges %0d (bound %0d)", longest_wait, 4 * COAL_ENTRIES, most_merges, 2 * COAL_ENTRIES + 1);
-    if (longest_wait > 4 * COAL_ENTRIES | most_merges > 2 * COAL_ENTRIES + 1) begin
-      fail("an entry waited longer between captures than the bound");
-    end
-    if (largest_delta > longint'(2 * COAL_ENTRIES + 2) * 131071) begin
-      fail("a held delta above (2 x entries + 2) merges of 131,071");
-    end
     check_idle("one tenant in pass 1");
     check_sums("one tenant in pass 1");
+
+    // Distinct tenants of both banks during pass 1
+    for (int i = 0; i < 600; i++) begin
+      offers.push_back(word(OP_INSTALL, new_flow(), 400 + (i % 48), $urandom_range(0, 131071)));
+    end
+    measure_pass("two-bank stream in pass 1", rate);
+    offers.delete();
+    check_idle("two-bank pass");
+
+    // Three updates in four for even tenants keep both engines busy while
+    // pass 1 stalls for bank 0.
+    for (int i = 0; i < 600; i++) begin
+      offers.push_back(word(OP_INSTALL, new_flow(), (i % 4 == 3) ? 401 + 2 * (i % 24) : 400 + 2 * (i % 40), $urandom_range(0, 131071)));
+    end
+    measure_pass("mixed stream in pass 1", rate);
+    offers.delete();
+    check_idle("mixed pass");
+    check_sums("mixed pass");
 
     // random traffic over few flows and tenants, with reads and passes
     for (int round = 0; round < 6; round++) begin
@@ -792,7 +810,16 @@ module update_side_tb;
              merge_at_pick, merge_in_flight, merge_at_write, merge_holds, zero_drops);
     $display("drain writes: next edge %0d, later %0d; snapshots %0d, sum reads %0d, stalls %0d",
              writes_next_edge, writes_later, snapshots, sum_reads, stalls);
-    if (merge_at_pick == 0 || merge_in_flight == 0 || merge_at_write == 0 || merge_holds == 0 || zero_drops == 0) begin
+    $display("write meetings %0d, stalls withheld %0d", write_meets, stalls_withheld);
+    $display("largest held delta %0d, limit %0d", largest_delta, (longint'(1) << (DELTA_WIDTH - 1)) - 1);
+    $display("longest wait between captures %0d edges (bound %0d), most merges %0d (bound %0d)", longest_wait, 4 * COAL_ENTRIES, most_merges, 2 * COAL_ENTRIES + 1);
+    if (longest_wait > 4 * COAL_ENTRIES | most_merges > 2 * COAL_ENTRIES + 1) begin
+      fail("an entry waited longer between captures than the bound");
+    end
+    if (largest_delta > longint'(2 * COAL_ENTRIES + 2) * 131071) begin
+      fail("a held delta above (2 x entries + 2) merges of 131,071");
+    end
+    if (merge_at_pick == 0 || merge_in_flight == 0 || merge_at_write == 0 || merge_holds == 0 || zero_drops == 0 || stalls_withheld == 0) begin
       fail("a hazard was never reached");
     end
     if (writes_next_edge == 0 || writes_later == 0) begin

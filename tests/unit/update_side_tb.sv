@@ -238,6 +238,7 @@ module update_side_tb;
 
   // checks start after the reset has acted
   logic checking = 1'b0;
+  logic reset_seen = 1'b0;
 
   task automatic fail(input string text);
     if (!checking) begin
@@ -270,7 +271,8 @@ module update_side_tb;
     int     kind;
 
     cycle <= cycle + 1;
-    checking <= ~core_reset;
+    checking <= checking | (reset_seen & ~core_reset);
+    reset_seen <= core_reset;
 
     if (line_valid[2]) begin
       committed[line_tenant[2]] += line_delta[2];
@@ -338,7 +340,7 @@ module update_side_tb;
     if (upd_ready & (last_accept == cycle - 1)) begin
       fail("upd_ready high in the cycle after an accept");
     end
-    if (upd_ready & (core_reset | init_busy)) begin
+    if (upd_ready & (reset_seen | init_busy)) begin
       fail("upd_ready high in reset or initialisation");
     end
 
@@ -350,7 +352,7 @@ module update_side_tb;
     line_tenant[1] = line_tenant[0];
     line_delta[1] = line_delta[0];
     line_valid[0] = 1'b0;
-    if (accept_now) begin
+    if (accept_now & ~core_reset) begin
       logic [1:0] op;
       int flow;
       op = upd_data[39:38];
@@ -466,9 +468,12 @@ module update_side_tb;
 
     // In pass 1 an engine with a pending access uses every free edge of its bank.
     for (int b = 0; b < 2; b++) begin
-      if (first_pass & snap_request & ~snap_stall & u_sum_banks.drain_free[b] & u_sum_banks.engine_read[b] & ~u_sum_banks.write_now[b]) begin
+      if (first_pass & snap_request & u_sum_banks.drain_free[b] & u_sum_banks.engine_read[b] & ~u_sum_banks.write_now[b]) begin
         lost_edges++;
         fail($sformatf("engine %0d lost a free bank edge in pass 1", b));
+      end
+      if (u_sum_banks.write_now[b] & u_sum_banks.want_pick[b] & ~u_sum_banks.pick_now[b]) begin
+        fail($sformatf("engine %0d did not pick at its write edge", b));
       end
     end
 
@@ -570,11 +575,28 @@ module update_side_tb;
     $display("%s: all 512 sums read back%s", name, wrong == 0 ? "" : ", with errors");
   endtask
 
+  // The reference forgets everything once the reset has acted at one edge.
   task automatic reset_and_initialise;
     @(negedge clk);
     core_reset = 1'b1;
     init_busy = 1'b0;
-    wait_cycles(4);
+    @(negedge clk);
+    sweep_run = 1'b0;
+    first_pass = 1'b0;
+    snap_request = 1'b0;
+    answers.delete();
+    errors.delete();
+    for (int f = 0; f < 4096; f++) begin
+      flow_valid[f] = 1'b0;
+    end
+    for (int t = 0; t < 512; t++) begin
+      committed[t] = 0;
+      accepted_sum[t] = 0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      line_valid[k] = 1'b0;
+    end
+    wait_cycles(3);
     @(negedge clk);
     core_reset = 1'b0;
     init_busy = 1'b1;
@@ -804,6 +826,17 @@ module update_side_tb;
     end
     check_idle("random");
     check_sums("random");
+
+    // Core reset in mid-traffic, during a pass, loses everything in flight.
+    for (int i = 0; i < 300; i++) begin
+      offers.push_back(word(OP_INSTALL, new_flow(), $urandom_range(0, 511), $urandom_range(1, 131071)));
+    end
+    @(negedge clk);
+    sweep_run = 1'b1;
+    wait_cycles(97);
+    reset_and_initialise();
+    check_idle("reset in traffic");
+    check_sums("reset in traffic");
 
     wait_cycles(5);
     $display("hazards: merge at D1 %0d, between D1 and D3 %0d, at D3 %0d, U4 holds %0d, zero drops %0d",

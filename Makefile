@@ -1,0 +1,69 @@
+# Hosta-TRA build
+#
+# Each stage is redone when the content of its inputs changes: a stage's
+# .key file lists the hashes of its scripts, sources and tool versions,
+# and is rewritten only when one of them differs.
+
+BLOCK := hosta_tra
+include flow/$(BLOCK).mk
+
+BUILD := build/flow
+export BLOCK_DIR := flow/$(BLOCK)
+export OUT := $(BUILD)
+export TMPDIR := /tmp
+
+STAMP := tclsh flow/stamp.tcl
+SETUP := flow/asap7.tcl $(BLOCK_DIR)/setup.tcl
+OPEN := $(SETUP) flow/open.tcl
+SDC := $(wildcard constraints/$(BLOCK).*.sdc)
+RUN = @mkdir -p $(BUILD)/logs; echo "$(1)"; $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan global place check ci-flow clean FORCE
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+global: $(BUILD)/3_1_global.odb
+place: $(BUILD)/3_2_place.odb
+
+# Synthesis
+$(BUILD)/1_synth.key: FORCE
+	@mkdir -p $(BUILD)
+	@$(STAMP) $@ -tool yosys -json $(DESIGN_JSON) flow/synth.tcl $(SETUP)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.key
+	$(call RUN,1_synth,yosys -c flow/synth.tcl)
+
+# Scan flops, outline, macros, pins, taps and supply grid
+$(BUILD)/2_floorplan.key: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ -tool openroad $< flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+	  flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl $(BLOCK_DIR)/floorplan.tcl $(OPEN)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
+	$(call RUN,2_floorplan,openroad -exit -no_init flow/floorplan.tcl)
+
+# Global placement and scan chains
+$(BUILD)/3_1_global.key: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/place.tcl flow/scan_chains.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.key
+	$(call RUN,3_1_global,openroad -exit -no_init flow/place.tcl)
+
+# Legal placement with timing repair
+$(BUILD)/3_2_place.key: $(BUILD)/3_1_global.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/repair.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.key
+	$(call RUN,3_2_place,openroad -exit -no_init flow/repair.tcl)
+
+# Constraints, macros and supplies of the globally placed design
+check: $(BUILD)/3_1_global.odb
+	$(call RUN,check,env CHECK_DB=$< openroad -exit -no_init flow/check.tcl)
+	@tail -1 $(BUILD)/logs/check.log
+
+ci-flow: check
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,3 @@
+# Hosta-TRA build settings
+
+DESIGN_JSON := design.json

@@ -1,0 +1,95 @@
+# Hosta-TRA outline, macros and pin sides
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Core at 51% of the scan netlist's cells and macros, 1.5 to 1 wide. The
+# height is a multiple of 2.16 um (rows and M4 tracks) and the width of
+# 0.432 um (sites and M5 tracks).
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / 0.51}]
+set core_height [expr {2.16 * ceil(sqrt($core_area / 1.5) / 2.16)}]
+set core_width [expr {0.432 * ceil($core_area / $core_height / 0.432)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set margin 2.16
+set x0 $margin
+set y0 $margin
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+  -core_area [list $x0 $y0 $x1 $y1]
+source $tracks_tcl
+
+# Macros along the north and south edges, leaving the middle band to the
+# west-to-east data flow. Each has a 6 um channel on its pin side.
+source flow/macros.tcl
+set channel 6.0
+set flow_table [find_macros *u_flow_table*]
+set sum_banks [find_macros *u_sum_banks*]
+set param_banks [find_macros *u_param_banks*]
+if {[llength $flow_table] != 8 || [llength $sum_banks] != 2 || [llength $param_banks] != 2} {
+  error "expected 8 flow-table, 2 sum and 2 parameter macros"
+}
+
+# Flow table in the west 46%, pins west
+set flow_table_end [place_macro_row [lrange $flow_table 0 3] south $x0 $channel R0]
+place_macro_row [lrange $flow_table 4 7] north $x0 $channel MX
+
+# Sum banks in the centre, pins west to the drain
+set sum_x [expr {$x0 + 0.432 * round(0.58 * $core_width / 0.432)}]
+place_macro_row [lrange $sum_banks 0 0] south $sum_x $channel R0
+place_macro_row [lrange $sum_banks 1 1] north $sum_x $channel MX
+
+# Parameter banks in the east third, mirrored so that pins face the sweep
+set param_x [expr {$x0 + 0.432 * round(0.68 * $core_width / 0.432)}]
+place_macro_row [lrange $param_banks 0 0] south $param_x $channel MY
+place_macro_row [lrange $param_banks 1 1] north $param_x $channel R180
+
+# Rows stop 3 um short of a macro's side, which leaves each channel free
+# of cells, and 2.16 um above or below it
+set macro_halo_x 3.0
+set macro_halo_y 2.16
+
+# Pins: updates on the west edge and allowances on the east edge, both in
+# the middle band; APB, clocks, resets and scan on the north edge in the
+# gap between the flow table and the sum bank, inside the west 70% that
+# the narrow outline keeps
+set band_low [expr {$y0 + 42 + 2 * $macro_halo_y}]
+set band_high [expr {$y1 - 42 - 2 * $macro_halo_y}]
+set north_low [expr {$flow_table_end + 2.0}]
+set north_high [expr {$sum_x - 2.0}]
+if {$north_high > 0.7 * ($x1 + $margin)} {
+  error "north pins reach past the west 70% of the die"
+}
+set west {}
+set east {}
+set north {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[string match upd_* $name]} {
+    lappend west $name
+  } elseif {[string match alw_* $name]} {
+    lappend east $name
+  } else {
+    lappend north $name
+  }
+}
+set_io_pin_constraint -region left:$band_low-$band_high -pin_names [lsort -dictionary $west]
+set_io_pin_constraint -region right:$band_low-$band_high -pin_names [lsort -dictionary $east]
+set_io_pin_constraint -region top:$north_low-$north_high -pin_names [lsort -dictionary $north]

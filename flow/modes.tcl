@@ -1,0 +1,15 @@
+# Every mode at the slow corner and the fast one, with the platform's RC
+
+# Each mode's SDC is read before any scene is defined. A scene defined
+# first leaves the next mode's clocks unread.
+foreach {mode sdc} $modes {
+  read_sdc -mode $mode $sdc
+}
+foreach {mode sdc} $modes {
+  define_scene ${mode}_slow -mode $mode -liberty $corner_libs(slow)
+  define_scene ${mode}_fast -mode $mode -liberty $corner_libs(fast)
+}
+source $rc_tcl
+
+# Commands without -scenes report the main mode
+sta::set_cmd_scene [lindex $modes 0]_slow

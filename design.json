@@ -50,7 +50,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/hosta_tra_model.py",
-  "macros": [],
+  "macros": ["fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
   "flow": {"config": "flow/hosta_tra.mk", "sdc": ["constraints/hosta_tra.func.sdc"]},
   "goal": {"figure": "bench_realloc_cycles", "claimed": null},

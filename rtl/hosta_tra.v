@@ -1,5 +1,7 @@
 // Hosta-TRA tenant aggregate rate allocator
-module hosta_tra (
+module hosta_tra #(
+  parameter COAL_ENTRIES = 16
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        pclk,
@@ -100,14 +102,133 @@ module hosta_tra (
   wire        sum_read_ack;
   wire [31:0] sum_read_data;
 
-  // ------------------------------------------------------------------
-  // Update side: tra_upd_pipe, tra_flow_table, tra_coal_file and
-  // tra_sum_banks are instantiated here, on clk, clk_upd and clk_sum.
-  // ------------------------------------------------------------------
+  // Update side
+  localparam DELTA_WIDTH = 18 + $clog2(2 * COAL_ENTRIES + 1);
 
-  // ------------------------------------------------------------------
-  // End of update side
-  // ------------------------------------------------------------------
+  wire                    table_read;
+  wire                    table_write;
+  wire [11:0]             table_flow;
+  wire [31:0]             table_write_entry;
+  wire [31:0]             table_read_entry;
+  wire                    merge_valid;
+  wire [8:0]              merge_tenant;
+  wire [17:0]             merge_delta;
+  wire                    merge_done;
+  wire [COAL_ENTRIES-1:0] merge_join;
+  wire [1:0]              queue_valid;
+  wire [17:0]             queue_tenant;
+  wire [35:0]             queue_delta;
+  wire [8:0]              search_tenant;
+  wire [DELTA_WIDTH-1:0]  search_delta;
+  wire [COAL_ENTRIES-1:0] drain_read_select;
+  wire [7:0]              drain_read_word;
+  wire [DELTA_WIDTH-1:0]  drain_read_delta;
+  wire [COAL_ENTRIES-1:0] drain_write_select;
+  wire [DELTA_WIDTH-1:0]  drain_write_delta;
+  wire [COAL_ENTRIES-1:0] entry_valid;
+  wire [COAL_ENTRIES-1:0] entry_bank;
+  wire                    file_any_valid;
+  wire                    few_free;
+
+  tra_upd_pipe u_upd_pipe (
+    .clk               (clk),
+    .clk_upd           (clk_upd),
+    .core_reset        (core_reset),
+    .init_busy         (init_busy),
+    .upd_valid         (upd_valid),
+    .upd_ready         (upd_ready),
+    .upd_data          (upd_data),
+    .upd_busy          (upd_busy),
+    .err_install       (err_install),
+    .err_update        (err_update),
+    .err_remove        (err_remove),
+    .err_op            (err_op),
+    .table_read        (table_read),
+    .table_write       (table_write),
+    .table_flow        (table_flow),
+    .table_write_entry (table_write_entry),
+    .table_read_entry  (table_read_entry),
+    .merge_valid       (merge_valid),
+    .merge_tenant      (merge_tenant),
+    .merge_delta       (merge_delta),
+    .merge_done        (merge_done),
+    .file_any_valid    (file_any_valid),
+    .queue_valid       (queue_valid),
+    .queue_tenant      (queue_tenant),
+    .queue_delta       (queue_delta)
+  );
+
+  tra_flow_table u_flow_table (
+    .clk_upd           (clk_upd),
+    .init_busy         (init_busy),
+    .init_address      (init_address),
+    .table_read        (table_read),
+    .table_write       (table_write),
+    .table_flow        (table_flow),
+    .table_write_entry (table_write_entry),
+    .table_read_entry  (table_read_entry)
+  );
+
+  tra_coal_file #(
+    .COAL_ENTRIES (COAL_ENTRIES)
+  ) u_coal_file (
+    .clk_upd            (clk_upd),
+    .core_reset         (core_reset),
+    .merge_valid        (merge_valid),
+    .merge_tenant       (merge_tenant),
+    .merge_delta        (merge_delta),
+    .merge_done         (merge_done),
+    .merge_join         (merge_join),
+    .search_tenant      (search_tenant),
+    .search_delta       (search_delta),
+    .drain_read_select  (drain_read_select),
+    .drain_read_word    (drain_read_word),
+    .drain_read_delta   (drain_read_delta),
+    .drain_write_select (drain_write_select),
+    .drain_write_delta  (drain_write_delta),
+    .entry_valid        (entry_valid),
+    .entry_bank         (entry_bank),
+    .any_valid          (file_any_valid),
+    .few_free           (few_free)
+  );
+
+  tra_sum_banks #(
+    .COAL_ENTRIES (COAL_ENTRIES)
+  ) u_sum_banks (
+    .clk                (clk),
+    .clk_sum            (clk_sum),
+    .core_reset         (core_reset),
+    .init_busy          (init_busy),
+    .init_address       (init_address),
+    .sum_busy           (sum_busy),
+    .first_pass         (first_pass),
+    .snap_request       (snap_request),
+    .snap_tenant        (snap_tenant),
+    .snap_stall         (snap_stall),
+    .snap_valid         (snap_valid),
+    .snap_demand        (snap_demand),
+    .snap_demand_tenant (snap_demand_tenant),
+    .sum_read_request   (sum_read_request),
+    .sum_read_tenant    (sum_read_tenant),
+    .sum_read_ack       (sum_read_ack),
+    .sum_read_data      (sum_read_data),
+    .search_tenant      (search_tenant),
+    .search_delta       (search_delta),
+    .drain_read_select  (drain_read_select),
+    .drain_read_word    (drain_read_word),
+    .drain_read_delta   (drain_read_delta),
+    .drain_write_select (drain_write_select),
+    .drain_write_delta  (drain_write_delta),
+    .entry_valid        (entry_valid),
+    .entry_bank         (entry_bank),
+    .file_any_valid     (file_any_valid),
+    .few_free           (few_free),
+    .merge_delta        (merge_delta),
+    .merge_join         (merge_join),
+    .queue_valid        (queue_valid),
+    .queue_tenant       (queue_tenant),
+    .queue_delta        (queue_delta)
+  );
 
   // Control
   wire        timer_enable;

@@ -375,7 +375,7 @@ Reset and initialisation
 
 Both resets are asserted asynchronously and are active low. ``rst_n`` must be held low for at least 4 cycles of ``clk``, and ``prst_n`` for at least 4 cycles of ``pclk``. Each clock must run during its reset.
 
-A core reset (``rst_n``) clears every register of the core and then clears all twelve memories in an initialisation of 256 cycles. From the second rising edge of ``clk`` after ``rst_n`` falls until initialisation ends, ``upd_ready`` and ``alw_valid`` are low and all flows are invalid. Initialisation ends at most 270 cycles after ``rst_n`` rises. Afterwards every flow is invalid, every sum, cap, weight and demand is 0, and every register has its reset value. Updates taken or words offered before the reset are lost. An APB transfer that is in progress in the core when ``rst_n`` falls completes with ``apb_pslverr`` high and has no effect. A transfer that starts during the reset or the initialisation waits and completes normally after it.
+A core reset (``rst_n``) clears every register of the core and then clears all twelve memories in an initialisation of 256 cycles. From the second rising edge of ``clk`` after ``rst_n`` falls until initialisation ends, ``upd_ready`` and ``alw_valid`` are low and all flows are invalid. Initialisation ends at most 270 cycles after ``rst_n`` rises. Afterwards every flow is invalid, every sum, cap, weight and demand is 0, and every register has its reset value. Updates taken or words offered before the reset are lost. An APB transfer that the core has taken but not yet answered when ``rst_n`` falls completes with ``apb_pslverr`` high and has no effect. One that the core has already answered completes with that answer, and the reset then clears whatever it changed. A transfer that starts during the reset or the initialisation waits and completes normally after it.
 
 An APB reset (``prst_n``) clears only the APB side of the clock-domain bridge and the ``irq`` output, which is low during it. ``apb_pready`` is low during it. A transfer whose access phase is under way when ``prst_n`` falls is either carried out whole in the core or not at all, and if ``apb_penable`` is still high after the reset it is completed with ``apb_pslverr`` high. The core's registers, memories and traffic on the update and allowance ports are not affected.
 

@@ -214,3 +214,466 @@ The update side (``tra_upd_pipe``, ``tra_flow_table``, ``tra_coal_file`` and ``t
      - out
      - 1, 32
      - one-cycle acknowledge with the exact sum
+
+Update side
+-----------
+
+The update side turns each accepted rate update into a signed delta for one tenant and keeps every tenant's sum exact at every clock edge. An update reads and rewrites its flow-table word, and its delta waits in a two-entry merge queue and then in the coalescing file until a drain engine adds it to the tenant's word in a sum bank. A reader of a sum (the first-pass snapshot or an APB ``TENANT_SUM`` read) therefore adds three things sampled at one edge: the bank word, the delta held in the file for that tenant, and any matching deltas still in the merge queue.
+
+Four modules make up the update side. ``tra_upd_pipe`` holds the input register, the delta stage and the merge queue, ``tra_flow_table`` the eight flow-table SRAMs, ``tra_coal_file`` the coalescing file, and ``tra_sum_banks`` the two sum banks, their drain engines and the readers. The input register runs on the free-running ``clk``, the rest of ``tra_upd_pipe``, the flow table and the file on ``clk_upd`` (gate ``g_upd``), and ``tra_sum_banks`` on ``clk_sum`` (gate ``g_sum``).
+
+Pipeline
+~~~~~~~~
+
+The table counts edges from the one that accepts the update (edge 1). It shows the earliest edge of each step, which is also the edge when nothing else competes for the file or the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Action
+   * - 1
+     - U1
+     - ``upd_valid`` and ``upd_ready`` high: the update is registered on ``clk`` and ``upd_busy`` rises. ``upd_ready`` is low in the next cycle
+   * - 2
+     - U2
+     - flow-table SRAM f[11:9] samples word f[8:1]
+   * - 3
+     - U3
+     - the delta and the error are formed from the read data, the word is written back with the new half, and the delta enters the merge queue. An ``err_*`` pulse is set here
+   * - 4
+     - U4
+     - the head of the queue merges into the file (tag match, same-entry arbitration, select and add)
+   * - 5
+     - D1
+     - the drain engine of bank t[0] picks the entry and captures its index, sum-bank word and delta d0
+   * - 6
+     - D2
+     - sum bank t[0] samples the read address
+   * - 7
+     - D3
+     - the bank is written with sum + d0, and the entry keeps only the deltas merged since D1 or is freed
+
+The U1 register holds the update through U3, because the next accept comes two edges later at the earliest. At U2 the flow table also registers the read's SRAM as a one-hot select and the half, so the read mux and the write-back at U3 start from flops. Back-to-back updates of one flow, or of flows 0 and 1 in one word, need no bypass, since the write-back at edge 3 comes before the next read at edge 4.
+
+The delta is ``+rate`` for an install, ``rate - old`` for an update and ``-old`` for a remove, so its magnitude never exceeds 2^17 - 1. An update in error writes its old entry back unchanged, sends no delta to the queue, and gives a one-cycle pulse on its ``err_*`` output after edge 3.
+
+Two kinds of paths leave an SRAM output without a register first, and both are one-cycle read-modify-writes that never stall. At U3 the flow-table read data feeds the error decode, the delta subtractor, the tenant select and the write-back mux, ending at the merge queue, the ``err_*`` flops and the flow-table write data. At D3 a sum-bank output feeds the drain adder when the bank was read at the previous edge. Every other use of SRAM data is registered first. The readers' register takes the bank word through a two-way bank select, which is the only gate in front of it.
+
+``upd_ready`` is granted against a free place in the merge queue. A place is counted as taken by every update in U1, U2 or U3 and by every queue entry that does not merge at this edge, and ``upd_ready`` is raised only when at most one place is taken, so the queue never overflows and U2 and U3 never wait. U3 counts as a place even when it fails, which keeps SRAM data out of the ``upd_ready`` path. After an error ``upd_ready`` can therefore come one cycle later than it could.
+
+Coalescing file
+~~~~~~~~~~~~~~~
+
+The file has ``COAL_ENTRIES`` entries (16, and any value from 8 to 32 works). Each entry is a valid bit, a 9-bit tenant tag and a signed delta of 18 + clog2(2 x ``COAL_ENTRIES`` + 1) bits, all in plain flip-flops. It follows the usual multi-ported register file, with a decoder for each write port and a read mux for each read port, and it adds the same-entry rule that such a file leaves open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Signals
+     - Use
+   * - merge
+     - read by tag, then write
+     - ``merge_valid``, ``merge_tenant``, ``merge_delta``, ``merge_done``, ``merge_join``
+     - U4. Adds the queue head's delta d_in to the matching entry, or writes it into a free entry
+   * - sweep search
+     - read by tag
+     - ``search_tenant``, ``search_delta``
+     - readers. The delta held for a tenant, 0 when no entry matches
+   * - drain read
+     - read by index
+     - ``drain_read_select``, ``drain_read_word``, ``drain_read_delta``
+     - D1. Sum-bank word (tag bits 8:1) and delta d0 of the picked entry
+   * - drain write
+     - write by index
+     - ``drain_write_select``, ``drain_write_delta``
+     - D3. Writes the deltas merged since D1, and frees the entry when that is 0
+   * - occupancy
+     - state
+     - ``entry_valid``, ``entry_bank``, ``any_valid``, ``few_free``
+     - drain picks, gate requests, the pass-1 stall (``few_free``: two or fewer entries free)
+
+The entries follow these rules:
+
+* A tenant owns at most one entry. The merge allocates only when no valid entry matches, and an entry under drain stays valid with its tag, so a merge for that tenant joins it.
+* A merge with d_in = 0 and no match allocates nothing and completes. With a match it leaves the entry as it is.
+* A merge with no match and no free entry holds U4 (``merge_done`` low), and the queue fills behind it.
+* An entry freed at edge k is free in the valid bits seen at edge k + 1, so it can be allocated from edge k + 1.
+* An entry whose remainder is 0 at D3, with no merge at that edge, is freed.
+
+When the merge write and the drain write hit one entry at one edge, the entry becomes delta + d_in - d0. The drain's write data is already delta - d0 (the deltas merged since D1), so the merge read takes the drain's write data in place of the stored delta for that entry, and the merge result is written. Tag match, this arbitration, the select and the add all happen in the U4 cycle.
+
+Tag and delta are loaded into the first free entry on every merge, also when the merge joins another entry, because a free entry's contents are unused. Only the valid bit waits for the full tag match, which keeps the 16-way match off the enables of the wide registers. The cost is some extra toggling in one free entry for each merge.
+
+Drain
+~~~~~
+
+Each bank has its own drain engine, engine 0 for even tenants and engine 1 for odd ones. An engine holds one entry at a time and moves through three steps:
+
+#. D1. The engine picks a valid entry of its bank that it is not already draining, and captures its one-hot index, its sum-bank word and its delta d0 through the drain read port. Deltas merged into the entry from this edge on are also added into the engine's remainder register.
+#. D2. At the next edge where its bank is free, the engine reads the sum.
+#. D3. At the next free edge after that, it writes sum + d0 to the bank and writes the remainder into the entry through the drain write port. When the read was at the previous edge, the SRAM output feeds the adder directly. Otherwise the engine uses the copy it registered one edge after the read.
+
+An engine picks its next entry at its own D3 edge, so a busy engine has no idle edge between entries. An entry is never picked while it is between D1 and D3, including its own D3 edge, so one delta is never captured twice.
+
+Within a bank the pick is round robin. The engine remembers the index of its last pick and takes the lowest eligible index above it, or the lowest eligible index when there is none above. An entry that stays eligible is therefore picked before any other entry of its bank is picked twice, so it waits for at most ``COAL_ENTRIES`` - 1 other drains of its bank. That is the fairness the delta width relies on below.
+
+The drain read port serves one pick at each edge and the drain write port one D3. When both engines want to pick, the engine that writes at this edge goes first, and only one engine can write at an edge. When both engines want to write, the one that lost their last meeting goes first. A sum bank holds the exact sum after the drain of the tenant's last update, and the file is empty once traffic stops.
+
+Sum-bank slots
+~~~~~~~~~~~~~~
+
+Each sum bank has one port, used at each edge by at most one of these, in priority order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - User
+     - When
+   * - 1
+     - initialisation
+     - ``init_busy``: zero written to word ``init_address``
+   * - 2
+     - snapshot read of tenant t (bank t[0])
+     - ``snap_request`` high and ``snap_stall`` low
+   * - 3
+     - APB sum read of tenant t (bank t[0])
+     - ``sum_read_request`` high, ``first_pass`` and ``snap_request`` low, no read in progress
+   * - 4
+     - the bank's drain engine, D2 read or D3 write
+     - every other edge
+
+Outside the first pass nothing but an occasional APB read takes a bank, so an engine reads at the edge after its pick and writes at the next one. One engine drains one entry every two edges, and both together one every edge.
+
+During the first pass the sweep asks for tenants 0 to 511 in order, one a cycle, so consecutive snapshot reads alternate between the banks. Each bank is free at every other edge, and its engine reads and writes on those free edges, two edges apart. An engine then drains one entry every four edges, and both together one every two edges, which is exactly the update rate and leaves no margin.
+
+The margin comes from the stall. ``snap_stall`` is a flop, and when it is high the sweep's request is not taken at the end of that cycle, so neither bank is read by the sweep at that edge and both engines can use it. ``snap_stall`` is raised for one cycle when all of the following hold:
+
+* the first pass runs and a snapshot request is pending,
+* two or fewer entries of the file are free,
+* neither of the two previous cycles stalled,
+* the two engines will not both be waiting to write at that edge.
+
+The last condition exists because only one engine can write at an edge. The other would lose its bank edge, and the bound on its wait below would no longer hold.
+
+Readers and the snapshot rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A snapshot request and an APB sum read use the same datapath. A request taken at edge c is answered like this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - c
+     - bank t[0] samples word t[8:1]. The sweep search port's delta for t and the sum of the merge-queue deltas for t are registered
+   * - c + 1
+     - the bank word is registered, and the held and queued deltas are added
+   * - c + 2
+     - the sum is formed, and for a snapshot D is limited to 2^24 - 1. ``snap_valid`` (with ``snap_demand`` and ``snap_demand_tenant``) or ``sum_read_ack`` (with ``sum_read_data``) is high for the one cycle after this edge
+
+``snap_valid`` therefore follows a taken request at a fixed distance. It rises at edge c + 2 and the sweep samples it at edge c + 3. Requests taken at consecutive edges are answered at consecutive edges, in order.
+
+The sum read at edge c holds exactly the updates accepted at or before edge c - 3. An update accepted at edge a forms its delta at U3, edge a + 2. If a <= c - 3, the delta was formed by edge c - 1, and at edge c it is either still in the merge queue, or held in the file, or already written to the bank by a D3 at or before edge c - 1. Each of these is sampled once at edge c. The bank read at edge c sees every write before edge c, and a D3 of this tenant cannot fall on edge c, because bank t[0] is being read then. A drain that has read the bank but not yet written it still has d0 in the entry, so it is counted in the held delta. If a >= c - 2, the delta is formed at edge c or later and is in none of the three. Without the merge-queue search, an update held in the queue by a full file would be missing from the snapshot.
+
+The first-pass snapshot of tenant t is therefore the sum after every update accepted up to three edges before its request was taken. An APB read that starts at least 8 cycles after an update includes it, with margin, because the read is taken at least 3 edges after the acceptance.
+
+An APB sum read waits while ``first_pass`` is high. Afterwards it takes its bank at the first edge with no snapshot request, ahead of the drain, so the drain can delay it by no edge at all and an APB read is answered 3 edges after it is taken. The requester must drop ``sum_read_request`` at the edge where it sees ``sum_read_ack``. A new read can be taken 4 edges after the last one at the earliest, so APB reads take at most one bank edge in four from the drain. The longest wait for a sum read is the rest of the first pass (the first pass ends within 1,000 cycles of the start) plus 4 edges.
+
+Update rate in the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside the first pass the update side takes one update every two cycles (200 cycles per 100 updates) for any stream, including one of distinct tenants that all fall in one bank, because an engine drains one entry every two edges.
+
+During the first pass, consider a stream of distinct tenants that all fall in bank b. Each update needs an entry, and an entry is freed only by its drain, so once the file is full the stream is taken at the rate at which engine b drains. Each drain needs two edges of bank b. With the file full, two or fewer entries are free and the other engine is idle, so the stall condition holds whenever the stall spacing allows it. The cycles then repeat in groups of three: one stall, then one request taken for each bank. Bank b is free at the stall and at the edge that reads the other bank, two edges in three, so engine b drains one entry every three edges. The sustained rate is one update every three cycles, or 300 cycles per 100 updates.
+
+Before the file fills, updates are taken at one every two cycles, so a pass that starts with an empty file averages less. The unit testbench measures 742 cycles of first pass and 258 updates (288 cycles per 100 updates) for installs to 32 even tenants in rotation at 16 entries. A top-level test of this case should expect at most 300 cycles per 100 updates over the first pass, and 200 outside it. Streams that use both banks keep the full rate far better: distinct tenants spread over both banks measure 200 cycles per 100 updates during the first pass, and a stream with three updates in four for even tenants measures 220.
+
+Number of stalls
+~~~~~~~~~~~~~~~~
+
+The sweep holds its request through the first pass, so in every cycle without a stall one request is taken. Every stall is followed by two cycles without one, so two requests are taken between any two stalls. The first pass takes 512 requests, so it stalls at most 256 times. With the sweep's own budget (below) the longest reallocation is then about 2,168 + 256 = 2,424 cycles, within the 2,600 allowed. The unit testbench counts 230 stalls for the one-bank stream above.
+
+Delta width
+~~~~~~~~~~~
+
+With N = ``COAL_ENTRIES`` the delta has W = 18 + clog2(2N + 1) bits, 24 at 16 entries. We show that an entry never holds more than 2N + 2 merges, each of magnitude at most 2^17 - 1.
+
+#. Each engine has a usable bank edge at least every other edge. Outside the first pass only APB reads take a bank, one edge in four at most. In the first pass consecutive snapshot reads alternate banks, and a stall, like any edge without a request, frees both banks.
+#. An engine never loses a usable edge to the other engine in the first pass, and loses at most one in a row elsewhere. At an edge that takes a request only one bank is free, and no stall is raised when both engines would wait to write. At an edge where both banks are free, the loser of a write meeting goes first at the next one. The engine that writes always picks first, because only one engine writes at an edge.
+#. So a busy engine picks at its D3 edge, reads within two edges and writes within two more. It finishes one entry every four edges at most, in every mode. (Outside the first pass, one lost meeting and one APB read in the same entry still fit in four edges, because APB reads are four edges apart.)
+#. Let an entry be captured at D1 at edge P0. Its next capture P1 comes after at most N - 1 drains of other entries of its bank, so P1 <= P0 + 4N. The entry's register holds d0 until its D3 at W1 <= P1 + 4, so it holds the merges made at edges P0 to W1 - 1.
+#. A merge at edge m belongs to an update accepted at m - 3 or earlier, so these updates were accepted at or before W1 - 4 <= P0 + 4N. Accepts are at least two edges apart, so at most 2N + 1 fall between P0 and P0 + 4N. At most two updates accepted before P0 are still unmerged at P0, because U1 to U3 and the queue hold two updates at most. When two are, ``upd_ready`` is low at edge P0 and the later accepts are at most 2N. The total is at most 2N + 2 merges. The same bound holds from an allocation to the first capture.
+#. The power of two at or above the odd number 2N + 1 is at least 2N + 2, so (2N + 2)(2^17 - 1) < 2^17 x 2^clog2(2N + 1) = 2^(W - 1). The delta, and the engine's remainder, which holds fewer merges, never overflow.
+
+At 16 entries the bound is 34 x 131,071 = 4,456,414, against 8,388,607 for 24 bits. The unit testbench installs flows of rate 131,071 into one tenant at the full rate during a first pass with the file full of one-bank tenants. It measures a longest wait of 54 edges between captures (bound 64) and a largest held delta of 3,932,130 (30 merges).
+
+Gate requests
+~~~~~~~~~~~~~
+
+``upd_busy`` and ``sum_busy`` are flops on ``clk``. Each is set at an edge when any state of its domain was busy before that edge, or, for ``upd_busy``, when an update is accepted at that edge. The gated clock therefore delivers one more edge after the last work, which clears the valid bits and pulses, and a new update gets its U2 edge. This works only if ``upd_busy`` and ``sum_busy`` reach the root gate enables through combinational logic (with the reset, initialisation, ``first_pass`` and ``sum_read_request`` terms) and are not registered again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - High after an edge when, before it,
+   * - ``upd_busy``
+     - an update was accepted at this edge, or U1, U2, U3, the merge queue or the file held anything
+   * - ``sum_busy``
+     - the file or the merge queue held anything, an engine was busy, a reader stage or answer was valid, a stall was recent, or a snapshot or sum read was requested
+
+The drain runs on both clocks. It captures and writes the bank on ``clk_sum`` and writes the file on ``clk_upd``. Both gates are open whenever an engine is busy, because its entry is valid.
+
+Integration notes
+~~~~~~~~~~~~~~~~~
+
+* ``init_busy`` must be high from the edge where ``core_reset`` falls, because ``upd_ready`` rises as soon as neither is high.
+* The sweep's requests must alternate banks at consecutive taken edges, which they do when tenants are asked in order. The stall count and the delta-width proof rely on it.
+* ``sum_read_request`` must fall at the edge where ``sum_read_ack`` is seen. A request still high one edge later is taken again.
+* ``few_free`` is a popcount of the free entries, compared with 2. It is not on any path to the file.
+
+Water-filling sweep
+-------------------
+
+The sweep (``tra_sweep``) runs on ``g_sweep`` and reads one tenant a cycle. A reallocation starts with a fence of ``SNAP_FENCE`` cycles (8), then makes pass 1 from the demands that the sum banks return, and then up to three passes that read the parameter banks directly. Every pass but the output pass ends with one divide, 24 bits by 17 bits, one quotient bit a cycle.
+
+Pass 1 does not read the parameter banks ahead of time. It asks the sum banks for tenant 0, 1, 2 and so on (``snap_request`` and ``snap_tenant``, held while ``snap_stall`` is high), and each returning demand (``snap_valid``) triggers the parameter read of ``snap_demand_tenant`` in the same cycle. In the next cycle the snapshot word, with the new demand and the cap and weight just read, is written back to the same bank word. The demands return in order, at most one a cycle, so the next read of that bank comes two cycles later at the earliest. The sweep therefore works with any fixed latency of the sum banks, and the fence only has to be longer than that latency (see Abort below).
+
+Passes 2, 3 and the output pass share one pipeline. The numbers count cycles from the one in which the issue counter decides to read a tenant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - read
+     - parameter bank samples the address
+   * - 2
+     - data
+     - bank output is valid
+   * - 3
+     - R
+     - word registered, multiplier starts on weight x share
+   * - 4
+     - E
+     - B = min(D, C) and E = D - B registered
+   * - 5, 6
+     - F, G
+     - wait for the product
+   * - 7
+     - M
+     - E <= w x s compared, min(E, w x s) registered
+   * - 8
+     - accumulate or push
+     - passes 2 and 3 add the satisfied E, w and count; the output pass adds B and pushes the word
+
+In pass 1 the same R and E stages take the demand from the snapshot and add B and the weights of tenants with E > 0 in the cycle after E. The pass totals are L1 = max(0, P - sum of B) and W1. After passes 2 and 3 the sweep forms Lk = L1 - (E of satisfied tenants) and Wk = W1 - (w of satisfied tenants) from totals gathered in that pass alone, which is correct because the satisfied set only grows. A pass "satisfied no new tenant" when its count equals the previous pass's count.
+
+The multiplier is three adder stages (pairs of rows, quads, sum), so no stage has more than a 32-bit carry chain. The divider is a restoring divider with an 18-bit trial subtract each cycle.
+
+Cycle budget
+~~~~~~~~~~~~
+
+``REALLOC_CYCLES`` counts the cycles in which ``STATUS.BUSY`` is high, from the start to the edge at which tenant 511 is taken. With ``alw_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - fence
+     - 8
+   * - pass 1 requests
+     - 512, plus one a stall
+   * - last demand back (latency of ``tra_sum_banks``)
+     - 3
+   * - snapshot write to totals, limit
+     - 5
+   * - divide after pass 1
+     - 26
+   * - pass 2 (512 reads, 8 to drain, limit, divide)
+     - 547
+   * - pass 3 (the same)
+     - 547
+   * - output pass (512 reads, 9 to the queue, 1 to the port)
+     - 522
+   * - total without stalls
+     - 2,170
+
+The unit bench measures 2,168 cycles for a full four-pass reallocation with a sum-bank latency of four cycles. A reallocation that ends early, or that skips a divide because Wk is 0, is shorter by about 547 or 26 cycles. With the 384 pass-1 stalls allowed to the drain, the worst case is 2,168 - 1 + 384 = 2,551 cycles, which leaves 49 cycles against the 2,600 allowed. The APB write of ``CTRL.START`` itself takes about 20 more ``clk`` cycles before ``BUSY`` rises, so a testbench that times from the start of that write sees about 2,571. If more margin is needed, the fence can shrink to the sum-bank latency plus one (4), and the limit cycles can be merged into the first divide cycle.
+
+Abort
+~~~~~
+
+``CTRL.ABORT`` returns the sweep to idle in the next cycle, clears the pipeline and the divider, and empties the output queue. A snapshot request that is showing when the abort comes stays up until the sum banks take it, because they may already be committed to that bank edge, and ``first_pass`` stays high with it. A new reallocation may start at once, but its fence only counts once that request has been taken, so a demand still on its way from the aborted pass 1 arrives during the fence and is dropped. ``SNAP_FENCE`` must therefore stay above the sum-bank latency.
+
+An abort in the same cycle as the last word is taken counts as an abort. ``STATUS.ABORTED`` is set, and ``REMAINDER``, ``SHARE``, ``CONVERGED`` and ``REALLOC_CYCLES`` keep the values of the reallocation before.
+
+Parameter banks
+---------------
+
+Tenant t is in bank t[0], word t[8:1]. The parameter banks serve, in priority order: initialisation, the sweep's read, the sweep's snapshot write, and one register access at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Bank use by the sweep
+     - Register access
+   * - no reallocation
+     - none
+     - any edge; a write is read, merged by ``apb_pstrb`` and written two cycles later
+   * - fence and pass 1
+     - every edge (read of t, then write of t's snapshot on the next edge)
+     - reads wait; cap and weight writes go to the pending register
+   * - passes 2 to 4, divides
+     - one bank a cycle, alternating
+     - reads take the other bank's edge, so they wait one cycle at most
+   * - end of the reallocation
+     - none
+     - the pending write is stored first, then waiting accesses
+
+The pending register holds one tenant, 32 bits of data and the four strobes. A ``PARAM`` write during a reallocation fills it and completes at once. A second one completes at once with ``apb_pslverr`` and sets ``INT_STATUS.PARAM_DROP``. A ``PARAM`` read merges the pending bytes into the bank value when the tenant matches. When ``BUSY`` falls, the pending write is stored by read-modify-write, and a held start waits until it has landed. A start also waits while a direct parameter write is in progress or is being presented. In the single cycle in which a write is accepted as the start is issued, the write is stored within three cycles, well inside the fence, so every pass still sees it.
+
+The longest register access wait is a ``PARAM``, ``TENANT_DEMAND`` or ``TENANT_SUM`` read that arrives at a start: fence 8, pass 1 at most 512 + 384 + 8, so about 912 ``clk`` cycles, within the 1,000 stated.
+
+Output queue
+------------
+
+``tra_alw_out`` holds a queue of 12 words and the port register that drives ``alw_valid`` and ``alw_data``. The head moves into the port register when that register is empty or its word is taken in the same cycle, so ``alw_ready`` only steers one multiplexer and the pointers.
+
+The output pass issues a read only when the words in flight plus the words in the queue are fewer than 12. A word is in flight for 8 cycles between the issue decision and the push, and with ``alw_ready`` high it stays one cycle in the queue, so one tenant a cycle needs 9 credits. Twelve leaves two cycles of slack for a short drop of ``alw_ready`` before the issue rate falls. With four entries, as first planned, the pass would issue four tenants in every nine cycles.
+
+An abort empties the queue but leaves a word already offered in the port register until it is taken. ``g_sweep`` stays enabled while the port register or the queue holds a word.
+
+APB bridge
+----------
+
+The APB half of ``tra_apb_bridge`` runs on ``g_apb``. Its enable comes from an ungated ``pclk`` flop set by ``apb_psel``, by a transfer in progress or by ``apb_pready``, so the gated half sees the first access-phase edge of a transfer and never its setup edge. An ungated flop records the setup phase instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Action
+   * - 1
+     - ``pclk``
+     - setup phase recorded, gate enabled
+   * - 2
+     - ``pclk`` (gated)
+     - first access edge: payload (address, write, data, strobes) loaded, ``request`` raised, provided ``acknowledge`` is seen low
+   * - 3
+     - ``clk``
+     - ``request`` through two synchroniser flops; the core half copies the payload into its own flops and starts the access
+   * - 4
+     - ``clk``
+     - the register block answers, the core half stores data and error and raises ``acknowledge``
+   * - 5
+     - ``pclk`` (gated)
+     - ``acknowledge`` through two synchroniser flops; ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` loaded, ``request`` dropped
+   * - 6
+     - ``clk``
+     - the core half sees ``request`` low and drops ``acknowledge``
+
+Only the two handshake levels and the ``irq`` level cross the clocks, each through ``tra_sync``. The payload is held from the edge that raises ``request`` until the core has copied it, and the response is held while ``acknowledge`` is high, so both are quasi-static when sampled. A plain register read has four wait states, six ``pclk`` cycles with the setup phase. A transfer that follows at once waits one more cycle for ``acknowledge`` to fall. ``PARAM``, ``TENANT_DEMAND`` and ``TENANT_SUM`` add the time the banks take.
+
+``irq`` is an ungated ``pclk`` flop behind a ``tra_sync`` of the core's registered level (any bit set in both ``INT_STATUS`` and ``INT_ENABLE``), so it follows the registers within four ``pclk`` cycles.
+
+Resets in the bridge
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` while the core half is running an access whose ``request`` is still up
+     - the access is abandoned (the register block is reset), and the core half raises ``acknowledge`` with an error in the first reset cycle, so the transfer completes with ``apb_pslverr``
+   * - ``rst_n`` after the core half has raised ``acknowledge``
+     - the response already given stands; the reset then clears whatever the access changed
+   * - ``rst_n`` with a ``request`` not yet taken, or raised during reset or initialisation
+     - the core half takes it after initialisation and it completes normally
+   * - ``prst_n`` before the core half has taken ``request``
+     - the pulse on ``request`` lasts at least one ``pclk`` cycle, longer than the synchroniser needs, so the core takes and runs it; the transfer is done whole
+   * - ``prst_n`` while the core half runs the access
+     - the core notes that ``request`` fell, finishes the access and raises no ``acknowledge``; a new ``request`` is taken afterwards
+   * - access phase still under way after ``prst_n``
+     - completed at once with ``apb_pslverr``, because no setup phase was recorded for it
+   * - setup phase in the last cycles of ``prst_n``
+     - recorded, and the transfer completes normally once the reset has been released
+
+The core half drops ``acknowledge`` only after it has seen ``request`` low, through a core reset as well, so no request is served twice. After an APB reset the ``pclk`` half raises a new ``request`` only when it sees ``acknowledge`` low. The bridge payload flops on ``pclk`` have no reset.
+
+Minimum reset lengths
+---------------------
+
+``tra_reset_sync`` asserts its output at the first edge after the reset input falls and releases it at the third edge after the input rises. A reset held for N cycles is therefore seen by the logic for at least N + 2 edges.
+
+``rst_n`` needs 4 ``clk`` cycles. The gated domains receive an edge in the first cycle of ``core_reset`` because every core root enable ORs in ``core_reset``, so one edge clears them and the rest is margin. The core half of the bridge answers an abandoned access in one edge. ``request`` is a level, so the synchroniser needs no reset.
+
+``prst_n`` needs 4 ``pclk`` cycles. ``request`` is low for at least 5 ``pclk`` edges (25 ns). The core sees that within three ``clk`` cycles (3.3 ns) and drops ``acknowledge`` in the next, and the ``acknowledge`` and ``irq`` synchronisers on ``pclk`` settle within two edges, so both halves agree before the reset is released.
+
+Clock-gate enables
+------------------
+
+Every root enable is an OR of flops, so it is stable by the time the gate's latch opens in the low phase of the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+   * - ``g_upd``
+     - ``core_reset`` or ``init_busy`` or ``upd_busy``
+   * - ``g_sum``
+     - ``core_reset`` or ``init_busy`` or ``sum_busy`` or ``first_pass`` or ``sum_read_request``
+   * - ``g_sweep``
+     - ``core_reset`` or a flop that is set during initialisation and while the sweep runs, a snapshot request is up, the output port or queue holds a word, a parameter access or pending store is under way, a parameter request waits, a start is held or the start pulse is out
+   * - ``g_apb``
+     - the APB reset or a flop set by ``apb_psel``, a transfer in progress or ``apb_pready``
+
+The ``g_sweep`` flop lags its causes by one cycle, so the parameter banks see a register access one cycle after it is raised, and the start pulse is only issued while the held start already keeps the gate open. Every pulse that crosses from ``g_sweep`` to the always-on part (the parameter acknowledge) is covered by a cause that holds the gate for the edge that clears it.
+
+Register details
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - address with ``paddr[1:0]`` not 0
+     - unmapped: ``apb_pslverr``, reads 0
+   * - ``INT_STATUS`` clear and a new event on one edge
+     - the event wins and the bit stays set
+   * - ``ERR_COUNT`` write and an error on one edge
+     - the count restarts from the new error
+   * - error pulses
+     - counted on their rising edge, so one error kind needs a low cycle between two errors, which the rule of one update every two cycles gives
+   * - ``INT_STATUS.DONE``
+     - set when ``STATUS.BUSY`` falls, for a completion or an abort
+   * - ``STATUS.ABORTED``
+     - set by an abort, cleared at the next start
+   * - ``STATUS.START_HELD``
+     - a start is waiting while ``BUSY`` is high
+   * - timer
+     - cleared while ``TIMER_EN`` is 0, in the cycle after it is set, and when a start is issued; it requests a start when it reaches ``PERIOD`` and stops there until the start is issued
+   * - ``TENANT_SUM`` read
+     - the request to the sum banks is raised only while ``first_pass`` is low
+
+Known weaknesses
+----------------
+
+* The stale-demand guard after an abort rests on ``SNAP_FENCE`` being larger than the sum-bank latency. The sweep does not compare ``snap_demand_tenant`` with the tenant it expects.
+* A core reset that comes after the core half has raised ``acknowledge`` but before the ``pclk`` half has seen it completes the transfer with its own response, not with ``apb_pslverr``. Its effect is still undone by the reset.
+* ``first_pass`` is an OR of two sweep flops, and the root enables of ``g_upd`` and ``g_sum`` are ORs of flops from several units, not single flops.
+* The worst reallocation has 49 cycles of margin against 2,600 at the sum-bank latency of three cycles. Each added cycle of latency costs one.

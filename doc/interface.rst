@@ -174,7 +174,7 @@ Each of the 4,096 flows is invalid after reset. An install makes an invalid flow
 
 These are errors: an install of a valid flow, an update or remove of an invalid flow, and op 00. An error changes no flow and no sum, adds one to ``ERR_COUNT``, and sets its bit in ``INT_STATUS``.
 
-``upd_ready`` is low in the cycle after every taken update, so at most one update is taken every two cycles. It is also low while the core is in reset or initialisation, and while the block holds back because the coalescing file is full. With no more distinct tenants in flight than the coalescing file has entries (16), and outside the first pass of a reallocation, the block takes one update every two cycles without a break. During the first pass a stream of updates for distinct tenants that all fall in one sum bank (all even or all odd) is taken at a lower rate, given in the specification.
+``upd_ready`` is low in the cycle after every taken update, so at most one update is taken every two cycles. It is also low while the core is in reset or initialisation, and while the block holds back because the coalescing file is full. With no more distinct tenants in flight than the coalescing file has entries (32), and outside the first pass of a reallocation, the block takes one update every two cycles without a break. During the first pass a stream of updates for distinct tenants that all fall in one sum bank (all even or all odd) is taken at a lower rate, given in the specification.
 
 An update is part of every later read of its tenant's sum (``TENANT_SUM``) once the read starts at least 8 cycles after the update was taken. Updates of one flow take effect in the order they were taken. Updates of different flows are independent, so their order does not matter to any sum.
 

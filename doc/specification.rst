@@ -71,7 +71,7 @@ Formats
    * - parameter word, 64 bits
      - 23:0 ``cap``, 31:24 ``weight``, 55:32 ``demand``, 63:56 reserved (0). Same bank and word as the sum
    * - coalescing entry
-     - ``valid``, ``tenant[8:0]`` and a signed delta of 18 + clog2(2 x ``COAL_ENTRIES`` + 1) bits (24 bits at 16 entries)
+     - ``valid``, ``tenant[8:0]`` and a signed delta of 18 + clog2(2 x ``COAL_ENTRIES`` + 1) bits (25 bits at the chosen 32 entries)
 
 4,096 flows of at most 2^17 - 1 give a sum below 2^29, so 32 bits hold every sum exactly and it is never negative.
 
@@ -266,7 +266,7 @@ Two kinds of paths leave an SRAM output without a register first, and both are o
 Coalescing file
 ~~~~~~~~~~~~~~~
 
-The file has ``COAL_ENTRIES`` entries (16, and any value from 8 to 32 works). Each entry is a valid bit, a 9-bit tenant tag and a signed delta of 18 + clog2(2 x ``COAL_ENTRIES`` + 1) bits, all in plain flip-flops. It follows the usual multi-ported register file, with a decoder for each write port and a read mux for each read port, and it adds the same-entry rule that such a file leaves open.
+The file has ``COAL_ENTRIES`` entries, 32 in this design (see Size below); any value from 8 to 32 works. Each entry is a valid bit, a 9-bit tenant tag and a signed delta of 18 + clog2(2 x ``COAL_ENTRIES`` + 1) bits, all in plain flip-flops. It follows the usual multi-ported register file, with a decoder for each write port and a read mux for each read port, and it adds the same-entry rule that such a file leaves open.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +392,7 @@ Outside the first pass the update side takes one update every two cycles (200 cy
 
 During the first pass, consider a stream of distinct tenants that all fall in bank b. Each update needs an entry, and an entry is freed only by its drain, so once the file is full the stream is taken at the rate at which engine b drains. Each drain needs two edges of bank b. With the file full, two or fewer entries are free and the other engine is idle, so the stall condition holds whenever the stall spacing allows it. The cycles then repeat in groups of three: one stall, then one request taken for each bank. Bank b is free at the stall and at the edge that reads the other bank, two edges in three, so engine b drains one entry every three edges. The sustained rate is one update every three cycles, or 300 cycles per 100 updates.
 
-Before the file fills, updates are taken at one every two cycles, so a pass that starts with an empty file averages less. The unit testbench measures 742 cycles of first pass and 258 updates (288 cycles per 100 updates) for installs to 32 even tenants in rotation at 16 entries. A top-level test of this case should expect at most 300 cycles per 100 updates over the first pass, and 200 outside it. Streams that use both banks keep the full rate far better: distinct tenants spread over both banks measure 200 cycles per 100 updates during the first pass, and a stream with three updates in four for even tenants measures 220.
+Before the file fills, updates are taken at one every two cycles, so a pass that starts with an empty file averages less. The unit testbench measures 742 cycles of first pass and 258 updates (288 cycles per 100 updates) for installs to 32 even tenants in rotation at 16 entries. At 32 entries the top-level testbench run ``+test=coalesce`` measured 263 cycles per 100 updates for its one-bank stream (figure ``bench_pass1_one_bank_cycles_per_100_updates``). A top-level test of this case should expect at most 300 cycles per 100 updates over the first pass, and 200 outside it. Streams that use both banks keep the full rate far better: distinct tenants spread over both banks measure 200 cycles per 100 updates during the first pass, and a stream with three updates in four for even tenants measures 220.
 
 Number of stalls
 ~~~~~~~~~~~~~~~~
@@ -402,7 +402,7 @@ The sweep holds its request through the first pass, so in every cycle without a 
 Delta width
 ~~~~~~~~~~~
 
-With N = ``COAL_ENTRIES`` the delta has W = 18 + clog2(2N + 1) bits, 24 at 16 entries. We show that an entry never holds more than 2N + 2 merges, each of magnitude at most 2^17 - 1.
+With N = ``COAL_ENTRIES`` the delta has W = 18 + clog2(2N + 1) bits, 25 at 32 entries. We show that an entry never holds more than 2N + 2 merges, each of magnitude at most 2^17 - 1.
 
 #. Each engine has a usable bank edge at least every other edge. Outside the first pass only APB reads take a bank, one edge in four at most. In the first pass consecutive snapshot reads alternate banks, and a stall, like any edge without a request, frees both banks.
 #. An engine never loses a usable edge to the other engine in the first pass, and loses at most one in a row elsewhere. At an edge that takes a request only one bank is free, and no stall is raised when both engines would wait to write. At an edge where both banks are free, the loser of a write meeting goes first at the next one. The engine that writes always picks first, because only one engine writes at an edge.
@@ -411,7 +411,7 @@ With N = ``COAL_ENTRIES`` the delta has W = 18 + clog2(2N + 1) bits, 24 at 16 en
 #. A merge at edge m belongs to an update accepted at m - 3 or earlier, so these updates were accepted at or before W1 - 4 <= P0 + 4N. Accepts are at least two edges apart, so at most 2N + 1 fall between P0 and P0 + 4N. At most two updates accepted before P0 are still unmerged at P0, because U1 to U3 and the queue hold two updates at most. When two are, ``upd_ready`` is low at edge P0 and the later accepts are at most 2N. The total is at most 2N + 2 merges. The same bound holds from an allocation to the first capture.
 #. The power of two at or above the odd number 2N + 1 is at least 2N + 2, so (2N + 2)(2^17 - 1) < 2^17 x 2^clog2(2N + 1) = 2^(W - 1). The delta, and the engine's remainder, which holds fewer merges, never overflow.
 
-At 16 entries the bound is 34 x 131,071 = 4,456,414, against 8,388,607 for 24 bits. The unit testbench installs flows of rate 131,071 into one tenant at the full rate during a first pass with the file full of one-bank tenants. It measures a longest wait of 54 edges between captures (bound 64) and a largest held delta of 3,932,130 (30 merges).
+At 32 entries the bound is 66 x 131,071 = 8,650,686, against 16,777,215 for 25 bits, and at 16 entries it is 34 x 131,071 = 4,456,414 against 8,388,607 for 24 bits. At 16 entries the unit testbench installs flows of rate 131,071 into one tenant at the full rate during a first pass with the file full of one-bank tenants. It measures a longest wait of 54 edges between captures (bound 64) and a largest held delta of 3,932,130 (30 merges).
 
 Gate requests
 ~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 // Hosta-TRA tenant aggregate rate allocator
 module hosta_tra #(
-  parameter COAL_ENTRIES = 16
+  parameter COAL_ENTRIES = 32
 ) (
   input  wire        clk,
   input  wire        rst_n,

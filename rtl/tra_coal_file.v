@@ -4,7 +4,7 @@
 // when none matches. The sweep port searches by tag for the sum readers, and
 // the drain reads one entry by index at D1 and writes back what is left at D3.
 module tra_coal_file #(
-  parameter  COAL_ENTRIES = 16,
+  parameter  COAL_ENTRIES = 32,
   localparam DELTA_WIDTH = 18 + $clog2(2 * COAL_ENTRIES + 1),
   localparam COUNT_WIDTH = $clog2(COAL_ENTRIES + 1)
 ) (

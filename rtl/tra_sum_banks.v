@@ -5,7 +5,7 @@
 // (first-pass snapshot and APB sum read) add the bank word, the entry's delta
 // and the matching merge-queue deltas, all sampled at one edge.
 module tra_sum_banks #(
-  parameter  COAL_ENTRIES = 16,
+  parameter  COAL_ENTRIES = 32,
   localparam DELTA_WIDTH = 18 + $clog2(2 * COAL_ENTRIES + 1)
 ) (
   input  wire                     clk,

@@ -17,6 +17,15 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Clocks and resets have the same drivers as every other port
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hosta_tra.func.sdc"]

@@ -16,10 +16,12 @@ STAMP := tclsh flow/stamp.tcl
 SETUP := flow/asap7.tcl $(BLOCK_DIR)/setup.tcl
 OPEN := $(SETUP) flow/open.tcl
 SDC := $(wildcard constraints/$(BLOCK).*.sdc)
-RUN = @mkdir -p $(BUILD)/logs; echo "$(1)"; $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+RUN = @mkdir -p $(BUILD)/logs; start=$$(date +%s); echo "$(1)"; \
+  $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }; \
+  echo "$(1): $$(( $$(date +%s) - start )) s"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global place check ci-flow clean FORCE
+.PHONY: all synth floorplan global place check report ci-flow clean FORCE
 
 all: place
 
@@ -62,6 +64,11 @@ $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.key
 check: $(BUILD)/3_1_global.odb
 	$(call RUN,check,env CHECK_DB=$< openroad -exit -no_init flow/check.tcl)
 	@tail -1 $(BUILD)/logs/check.log
+
+# Slack by mode, worst paths, cell mix and utilisation after placement
+report: $(BUILD)/3_2_place.odb
+	$(call RUN,report,env REPORT_DB=$< openroad -exit -no_init flow/report.tcl)
+	@sed -n '/^== /,$$p' $(BUILD)/logs/report.log > $(BUILD)/place_report.txt
 
 ci-flow: check
 

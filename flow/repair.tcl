@@ -9,6 +9,12 @@ foreach pattern [concat $dont_use *_ASAP7_75t_R] {
 }
 estimate_parasitics -placement
 
+# A buffer at every port. The func mode holds scan_en and scan_in by case
+# analysis, and buffer_ports would pass them by, so it runs in shift.
+sta::set_cmd_scene shift_slow
+buffer_ports
+sta::set_cmd_scene func_slow
+
 repair_design
 detailed_placement
 estimate_parasitics -placement

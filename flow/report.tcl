@@ -6,14 +6,14 @@ source flow/modes.tcl
 estimate_parasitics -placement
 
 foreach {mode sdc} $modes {
-  puts "\n== $mode, slow corner, setup"
-  report_worst_slack -max -scenes ${mode}_slow
-  report_tns -max -scenes ${mode}_slow
+  foreach {scene side} [list ${mode}_slow max ${mode}_fast min] {
+    set worst [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+    set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    puts [format "== %s %s: worst slack %.1f ps, total negative slack %.1f ps" $scene \
+      [dict get {max setup min hold} $side] $worst $total]
+  }
   report_checks -path_delay max -scenes ${mode}_slow -group_path_count 20 -format end
-  report_checks -path_delay max -scenes ${mode}_slow -group_path_count 3 -fields {fanout capacitance slew}
-  puts "\n== $mode, fast corner, hold"
-  report_worst_slack -min -scenes ${mode}_fast
-  report_tns -min -scenes ${mode}_fast
+  report_checks -path_delay max -scenes ${mode}_slow -group_path_count 2 -fields {fanout capacitance slew}
 }
 
 # Cells by threshold flavour, and utilisation
@@ -25,6 +25,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match {*DFF*} $name] || [string match {SDF*} $name]} {
+    dict incr counts flops
+  }
   if {[$master isBlock]} {
     dict incr counts macro
   } elseif {[regexp {_ASAP7_75t_(\w+)$} $name -> tag]} {

@@ -48,13 +48,14 @@ if {[llength $flow_table] != 8 || [llength $sum_banks] != 2 || [llength $param_b
 set flow_table_end [place_macro_row [lrange $flow_table 0 3] south $x0 $channel R0]
 place_macro_row [lrange $flow_table 4 7] north $x0 $channel MX
 
-# Sum banks in the centre, pins west to the drain
-set sum_x [expr {$x0 + 0.432 * round(0.58 * $core_width / 0.432)}]
-place_macro_row [lrange $sum_banks 0 0] south $sum_x $channel R0
+# Sum banks in the centre, pins west to the drain. The 30 um gap to the
+# flow table holds the north pins, the APB bridge and the root clock gates.
+set sum_x [expr {0.432 * ceil(($flow_table_end + 30.0) / 0.432)}]
+set sum_end [place_macro_row [lrange $sum_banks 0 0] south $sum_x $channel R0]
 place_macro_row [lrange $sum_banks 1 1] north $sum_x $channel MX
 
 # Parameter banks in the east third, mirrored so that pins face the sweep
-set param_x [expr {$x0 + 0.432 * round(0.68 * $core_width / 0.432)}]
+set param_x [expr {0.432 * ceil(max($sum_end + 2.0, $x0 + 0.68 * $core_width) / 0.432)}]
 place_macro_row [lrange $param_banks 0 0] south $param_x $channel MY
 place_macro_row [lrange $param_banks 1 1] north $param_x $channel R180
 
@@ -69,11 +70,6 @@ set macro_halo_y 2.16
 # the narrow outline keeps
 set band_low [expr {$y0 + 42 + 2 * $macro_halo_y}]
 set band_high [expr {$y1 - 42 - 2 * $macro_halo_y}]
-set north_low [expr {$flow_table_end + 2.0}]
-set north_high [expr {$sum_x - 2.0}]
-if {$north_high > 0.7 * ($x1 + $margin)} {
-  error "north pins reach past the west 70% of the die"
-}
 set west {}
 set east {}
 set north {}
@@ -89,6 +85,12 @@ foreach bterm [$block getBTerms] {
   } else {
     lappend north $name
   }
+}
+
+set north_low [expr {$flow_table_end + 2.0}]
+set north_high [expr {$sum_x - 2.0}]
+if {$north_high > 0.7 * ($x1 + $margin)} {
+  error "north pins reach past the west 70% of the die"
 }
 set_io_pin_constraint -region left:$band_low-$band_high -pin_names [lsort -dictionary $west]
 set_io_pin_constraint -region right:$band_low-$band_high -pin_names [lsort -dictionary $east]

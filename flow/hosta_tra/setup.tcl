@@ -24,10 +24,10 @@ set clock_period_ps 1111
 # repeat exactly at a fixed thread count.
 set threads 4
 
-# Scan: eight chains, stitched by location after global placement.
-# Synchroniser stages stay plain flops, so no chain passes through them.
-set scan_chains 8
-set scan_exclude {*_sync.first* *_sync.second*}
+# Scan: eight chains, stitched by location after global placement. The
+# first stage of each synchroniser stays a plain flop, so no chain ends on
+# it or takes its output elsewhere.
+set scan_exclude {*_sync.first*}
 
 # Clock of each chain, in chain order. The shift SDC times scan_in[0] and
 # scan_out[0] on pclk and the others on clk.

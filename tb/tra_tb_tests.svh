@@ -978,10 +978,9 @@
   endtask
 
   task automatic check_cleared(int step, string what);
-    logic [31:0] value;
+    // An update offered across the reset is taken after initialisation, so sums follow the model.
     for (int t = random_below(step); t < TENANTS; t += step) begin
-      select_tenant(t);
-      expect_register(ADDR_TENANT_SUM, 32'd0, $sformatf("%s: TENANT_SUM of %0d", what, t));
+      check_sum(t, what);
       expect_register(ADDR_TENANT_DEMAND, 32'd0, $sformatf("%s: TENANT_DEMAND of %0d", what, t));
       expect_register(ADDR_PARAM + 12'(4 * t), 32'd0, $sformatf("%s: PARAM[%0d]", what, t));
     end

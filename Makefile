@@ -1,13 +1,14 @@
 # Hosta-TRA build
-#
-# Each stage is redone when the content of its inputs changes: a stage's
-# .key file lists the hashes of its scripts, sources and tool versions,
-# and is rewritten only when one of them differs.
+
+# A stage is redone when the content of its inputs changes, not their
+# dates. Its .key file lists the hashes of its scripts, sources and tool
+# versions, and is rewritten only when one of them differs.
 
 BLOCK := hosta_tra
 include flow/$(BLOCK).mk
 
 BUILD := build/flow
+export FLOW_HOME ?= /opt/orfs/flow
 export BLOCK_DIR := flow/$(BLOCK)
 export OUT := $(BUILD)
 export TMPDIR := /tmp

@@ -1,5 +1,4 @@
-# Checks on a placed database: constraints in every mode, macros and
-# supplies. Any finding fails the run.
+# Checks on a placed database, where any finding fails the run
 
 source flow/open.tcl
 read_db $::env(CHECK_DB)

@@ -3,9 +3,6 @@
 source flow/open.tcl
 read_db $out/2_floorplan.odb
 source flow/modes.tcl
-foreach pattern [concat $dont_use *_ASAP7_75t_R] {
-  set_dont_use [get_lib_cells */$pattern]
-}
 
 global_placement -density $place_density -timing_driven -routability_driven
 

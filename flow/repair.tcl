@@ -4,9 +4,6 @@
 source flow/open.tcl
 read_db $out/3_1_global.odb
 source flow/modes.tcl
-foreach pattern [concat $dont_use *_ASAP7_75t_R] {
-  set_dont_use [get_lib_cells */$pattern]
-}
 estimate_parasitics -placement
 
 # A buffer at every port. The func mode holds scan_en and scan_in by case

@@ -1,6 +1,8 @@
-# Scan chains stitched by location, one clock to a chain. SDFH and SDFL
-# have only QN, so every stage inverts. Each scan_out is gated by scan_en,
-# which keeps the port low in functional mode.
+# Scan chains by location
+
+# SDFH and SDFL have only QN, so every stage of a chain inverts. Each
+# scan_out is gated by scan_en, which keeps the port low in functional
+# mode.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,8 +1,10 @@
-# Content key of a stage: rewrites KEY only when the inputs' content, the
-# tools' versions or the given values change, so make rebuilds on content
-# and not on dates.
+# Content key of a stage
 #
 #   tclsh flow/stamp.tcl KEY [-tool NAME] [-json DESIGN] [-value TEXT] FILE...
+#
+# KEY is rewritten only when the files' content, the tools' versions or
+# the values differ from what it holds, so make rebuilds on content and
+# not on dates.
 
 package require json
 

@@ -229,6 +229,8 @@
       stream_first_cycle = at;
       stream_lower = max_of(start_floor, stream_end_cycle);
       start_floor = 0;
+      if (timer_epochs)
+        aborted = 1'b0;
       if (epoch_checks) begin
         if (timer_epochs)
           epoch = (epoch + 1) % 16;

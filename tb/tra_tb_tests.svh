@@ -277,6 +277,15 @@
     check_sums('{100, 101, 107, 114, 115}, "flows across the SRAMs");
     check_registers("end of the update run");
     check_irq("end of the update run");
+
+    // ERR_COUNT saturates at 65,535
+    write_register(ADDR_ERR_COUNT, 32'd0);
+    for (int i = 0; i < 65540; i++)
+      queue_update(update_word(i % 2 == 0 ? OP_ILLEGAL : OP_REMOVE, 3000 + i % 50, 0, 0));
+    wait_updates_taken(140000);
+    quiesce(16);
+    expect_register(ADDR_ERR_COUNT, 32'd65535, "after 65,540 errors: ERR_COUNT");
+    check_registers("after 65,540 errors");
   endtask
 
   //--------------------------------------------------------------------------
@@ -678,6 +687,7 @@
     longint      began;
     int          unmapped [$] = '{12'h034, 12'h038, 12'h100, 12'h400, 12'h7FC, 12'h001, 12'h016, 12'h803, 12'hFFE};
     int          written [$] = '{5, 511, 256, 0, 1, 255, 257};
+    longint      first_words [$];
 
     // reset values
     check_registers("after reset");
@@ -817,6 +827,39 @@
     if (stream_open)
       fail("a third start, given while one was held, was not dropped");
 
+    // a PARAM write with no strobe still takes the pending register
+    ready_mode = READY_LOW;
+    start_reallocation();
+    write_register(ADDR_PARAM + 12'd40, 32'hFFFF_FFFF, 4'b0000);
+    check_status("write with no strobe pending");
+    write_register(ADDR_PARAM + 12'd44, 32'h0000_0044);
+    write_register(ADDR_CTRL, 32'h0000_0200, 4'b0010);
+    note_abort();
+    ready_mode = READY_HIGH;
+    check_param(10, "write with no strobe");
+    check_param(11, "write dropped behind a write with no strobe");
+    check_status("after the abort of the strobe case");
+    write_register(ADDR_INT_STATUS, 32'h3F);
+
+    // the timer starts a reallocation every PERIOD cycles
+    quiesce(16);
+    write_register(ADDR_PERIOD, 32'd3000);
+    write_register(ADDR_CTRL, 32'd1);
+    start_floor = apb_began;
+    wait_streams(streams_done + 1, 8000);
+    first_words.push_back(stream_first_cycle);
+    wait_streams(streams_done + 1, 8000);
+    first_words.push_back(stream_first_cycle);
+    wait_streams(streams_done + 1, 8000);
+    first_words.push_back(stream_first_cycle);
+    write_register(ADDR_CTRL, 32'd0);
+    wait_busy_clear();
+    for (int i = 1; i < first_words.size(); i++)
+      if (first_words[i] - first_words[i - 1] < 3000 || first_words[i] - first_words[i - 1] > 3004)
+        fail($sformatf("reallocations %0d cycles apart with PERIOD 3000", first_words[i] - first_words[i - 1]));
+    write_register(ADDR_INT_STATUS, 32'h3F);
+    check_registers("after the timer");
+
     // S6: a sum read while a delta is held in the first pass
     pool_range(0, 30, 2);
     start_reallocation();
@@ -850,6 +893,7 @@
     logic [39:0] offered;
     int          words_before;
     logic [31:0] value;
+    bit          error;
 
     for (int t = 0; t < 16; t++) begin
       give_demand(3 * t, 2000 + 700 * t);
@@ -900,6 +944,40 @@
       fail($sformatf("%0d words taken after the abort, expected %0d", words_taken, words_before));
     note_abort();
     check_status("abort with words flowing");
+
+    // START and ABORT together: the running reallocation ends and a new one starts
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    words_before = words_taken;
+    start_reallocation();
+    wait (words_taken > words_before + 40);
+    ready_mode = READY_LOW;
+    wait_cycles(2);
+    wait_word_offered();
+    wait_cycles(2);
+    offered = alw_data;
+    words_before = words_taken;
+    apb_transfer(1'b1, ADDR_CTRL, 32'h0000_0300, 4'b0010, value, error);
+    if (error)
+      fail("START and ABORT written together completed with pslverr");
+    int_status[DONE] = 1'b1;
+    apply_pending();
+    aborted_known = 1'b0;
+    epoch = (epoch + 1) % 16;
+    start_write_cycle = apb_began;
+    wait_cycles(100);
+    if (alw_valid !== 1'b1 || alw_data !== offered)
+      fail("the word offered at START and ABORT was withdrawn");
+    ready_mode = READY_HIGH;
+    wait_cycles(20);
+    if (words_taken - words_before != 1)
+      fail($sformatf("%0d words taken right after START and ABORT, expected the one offered", words_taken - words_before));
+    stream_open = 1'b0;
+    stream_end_cycle = cycle;
+    wait_streams(streams_done + 1);
+    quiesce(16);
+    aborted_known = 1'b1;
+    check_status("after START and ABORT together");
 
     // abort with no reallocation does nothing
     read_register(ADDR_STATUS, value);

@@ -11,5 +11,9 @@ foreach {mode sdc} $modes {
 }
 source $rc_tcl
 
+foreach pattern [concat $dont_use *_ASAP7_75t_R] {
+  set_dont_use [get_lib_cells */$pattern]
+}
+
 # Commands without -scenes report the main mode
 sta::set_cmd_scene [lindex $modes 0]_slow

@@ -25,9 +25,6 @@ foreach corner {slow fast} {
 foreach lib [lsort -unique [concat $corner_libs(slow) $corner_libs(fast)]] {
   read_liberty $lib
 }
-foreach pattern [concat $dont_use *_ASAP7_75t_R] {
-  set_dont_use [get_lib_cells */$pattern]
-}
 
 read_lef $tech_lef
 foreach lef [asap7_lefs $vt_flavours] {

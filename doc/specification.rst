@@ -438,6 +438,21 @@ Integration notes
 * ``sum_read_request`` must fall at the edge where ``sum_read_ack`` is seen. A request still high one edge later is taken again.
 * ``few_free`` is a popcount of the free entries, compared with 2. It is not on any path to the file.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models in ``model/`` check the update side: the rate-update messages against the flow table, and the pipeline from U1 to the sum bank, one clock edge per rule, with the first-pass snapshot. The pipeline model uses flows 0 and 1 of one flow-table word, tenants 0 and 2 (both in bank 0), a two-entry merge queue, 2-bit rates, four updates and a first pass of four tenants, and is run with two entries and with one. ``model/README.rst`` lists the checks, the sizes, the run times and what the models leave out. With the rules of this specification every check passes: a tenant owns at most one entry, bank word plus held delta plus merge-queue deltas equals the sum of the formed deltas at every edge, updates of one flow take effect in acceptance order, the merge queue never overflows, and from every reachable state the pipeline, the queue, the drain and the file can all become empty.
+
+Three rules of the architecture as first written fail in the model. Each failing case is a directed top-level test. In the cases, r is the edge at which the first pass reads tenant 0, and edges are counted from the first accept.
+
+The first-pass snapshot was the bank word plus the held delta. If flow 0 is installed into tenant 0 with rate 2 at edge r - 3, its delta sits in the merge queue at edge r, so the snapshot of tenant 0 is 0 instead of 2. While U4 holds on a full file an update can wait in the queue far longer and still be missed, against the requirement that the snapshot includes every update accepted before it. The readers therefore also search the merge queue, and the snapshot holds exactly the updates accepted at or before r - 3. The test installs at r - 3 and at r - 2 and checks that only the first is in the demand.
+
+The drain adder took the sum-bank output directly. In the first pass D2 and D3 are two edges apart with a sweep read between them, so D3 adds d0 to the word of the tenant that the sweep read. With tenant 0 at 1 and flow 1 installed into tenant 2 with rate 1 at edge r - 6, D2 reads tenant 2 at r - 1, the sweep reads tenant 0 at r, and D3 writes 1 + 1 = 2 into tenant 2 at r + 1. An APB read between D2 and D3 does the same outside the first pass. The engine therefore registers the read data one edge after D2 and uses that copy whenever D3 is not at the next edge. The test reads the sums after updates drained during a first pass in which every even tenant holds a nonzero sum.
+
+D1 took only entries with a held delta, and D3 freed an entry only with no merge at that edge. An entry that reaches zero in any other way stays valid for good. With flow 0 installed into tenant 2 with rate 3 at r - 4, flow 1 with rate 1 at r - 2 and flow 0 updated to rate 2 at r, D1 captures 3 at r, +1 merges at r + 1, and at D3 (r + 3) the -1 merges at the same edge, leaving 0 with a merge. Read literally, a matching zero delta at the D3 edge does the same without a reallocation: install flow 1 into tenant 0 with rate 3 at edge 1 and update it to rate 3 again at edge 4. Each such entry is lost until reset, the file never empties and ``g_upd`` never closes, and when every entry is lost U4 holds and ``upd_ready`` stays low. The one-entry model reaches that deadlock. D1 therefore picks any valid entry that its engine is not draining, zero or not, so a zero entry is drained with d0 = 0 and freed. The tests run both sequences and then check that ``upd_ready`` returns and the block goes idle.
+
+The models also fix these choices. The drain pick is round robin within a bank, with one entry per engine and the next pick at the engine's own D3 edge. A matching zero delta completes without changing the entry and is not a merge for the free rule. An update in error sends nothing to the merge queue. The error count saturates and each error op has its own status bit. Update and remove ignore the tenant field and never move a flow, remove ignores the rate, and a rate of 0 is a valid rate. The snapshot rule holds whether the file and the queue are sampled at the bank read or at the edge after it, provided the count of three edges starts from the sampling edge.
+
 Water-filling sweep
 -------------------
 

@@ -46,7 +46,8 @@
     busy = 1'b0;
     start_held = 1'b0;
     timer_epochs = 1'b0;
-    epoch = int'(value[11:8]);
+    if (value[11:8] != epoch[3:0])
+      fail($sformatf("STATUS.EPOCH is %0d after the timer stopped, expected %0d", value[11:8], epoch));
   endtask
 
   // A reallocation with no traffic, checked word by word against the reference state.
@@ -366,12 +367,14 @@
     check_sums('{128, 129, 200, 254, 255}, "128 tenants in rotation");
 
     // every demand visible in the words of the reallocations below
-    for (int t = 0; t < 256; t += 2)
+    for (int t = 0; t < 64; t += 2)
+      set_param(t, 24'hFF_FFFF, 0);
+    for (int t = 256; t < 384; t += 2)
       set_param(t, 24'hFF_FFFF, 0);
     set_param(target, 24'hFF_FFFF, 0);
 
     // R2: a one-bank stream of distinct tenants during the first pass, rate measured
-    pool_range(0, 126, 2);
+    pool_range(256, 382, 2);
     take_cycles.delete();
     start_reallocation();
     began = apb_ended;
@@ -393,7 +396,7 @@
     end
     wait_streams(streams_done + 1);
     quiesce(16);
-    check_sums('{0, 2, 64, 126}, "one-bank stream in the first pass");
+    check_sums('{256, 258, 320, 382}, "one-bank stream in the first pass");
 
     // R8: installs at the maximum rate into one tenant while the file is full of
     // one-bank tenants in the first pass
@@ -417,7 +420,7 @@
     check_demand(target, "installs at the maximum rate into one tenant");
 
     // sums after traffic stops
-    check_sums('{21, 30, 31, 64, 79, 128, 200, 255, 0, 126}, "after traffic stops");
+    check_sums('{21, 30, 31, 64, 79, 128, 200, 255, 256, 300, 382, 2, 62}, "after traffic stops");
     realloc_quiet("after traffic stops");
     record_takes = 1'b0;
   endtask
@@ -607,6 +610,17 @@
     end
     sweep_case("random tenants");
     sweep_case("random tenants again");
+    clear_case(tenants);
+
+    // large shares, so that w x s uses the upper bits of the multiplier
+    write_register(ADDR_CAPACITY, 32'hFF_FFFF);
+    tenants.delete();
+    for (int i = 0; i < 48; i++) begin
+      tenants.push_back(10 * i + random_below(10));
+      give_demand(tenants[i], random_below(3000000));
+      set_param(tenants[i], random_below(20000), 1 + random_below(255));
+    end
+    sweep_case("large shares");
     check_registers("end of the sweep run");
   endtask
 

@@ -49,7 +49,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
 
 # Global placement and scan chains
 $(BUILD)/3_1_global.key: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $@ -tool openroad $< flow/place.tcl flow/scan_chains.tcl flow/modes.tcl $(SDC) $(OPEN)
+	@$(STAMP) $@ -tool openroad $< flow/place.tcl flow/scan_chains.tcl flow/netlist.tcl flow/modes.tcl $(SDC) $(OPEN)
 
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.key
 	$(call RUN,3_1_global,openroad -exit -no_init flow/place.tcl)

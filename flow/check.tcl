@@ -114,6 +114,10 @@ foreach net {VDD VSS} {
   }
 }
 
+# The block's floorplan and scan targets
+source flow/netlist.tcl
+source $block_dir/targets.tcl
+
 if {$failures} {
   puts "check: $failures failures"
   exit 1

@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Core at 51% of the scan netlist's cells and macros, 1.5 to 1 wide. The
-# height is a multiple of 2.16 um (rows and M4 tracks) and the width of
-# 0.432 um (sites and M5 tracks).
+# height is a whole number of rows and the width a multiple of 0.432 um
+# (sites and M5 tracks).
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,8 +18,8 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / 0.51}]
-set core_height [expr {2.16 * ceil(sqrt($core_area / 1.5) / 2.16)}]
-set core_width [expr {0.432 * ceil($core_area / $core_height / 0.432)}]
+set core_height [expr {0.27 * ceil(sqrt($core_area / 1.5) / 0.27)}]
+set core_width [expr {0.432 * ceil(1.5 * $core_height / 0.432)}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 

@@ -22,7 +22,7 @@ RUN = @mkdir -p $(BUILD)/logs; start=$$(date +%s); echo "$(1)"; \
   echo "$(1): $$(( $$(date +%s) - start )) s"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global place check report ci-flow clean FORCE
+.PHONY: all synth floorplan global place check report ci-flow ci model clean FORCE
 
 all: place
 
@@ -72,6 +72,18 @@ report: $(BUILD)/3_2_place.odb
 	@sed -n '/^== /,$$p' $(BUILD)/logs/report.log > $(BUILD)/place_report.txt
 
 ci-flow: check
+
+# The CI test command. signoff and OpenROAD share the machine with other
+# runs, so they take six cores.
+ci:
+	signoff run signoff/$(BLOCK).toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci-function
+	/usr/bin/python3 -m pytest -q tests/model
+	$(MAKE) ci-flow
+	signoff run signoff/$(BLOCK).toml -j 6 --early $(BUILD)/3_1_global.odb --out build/signoff/ci-early
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C model
 
 clean:
 	rm -rf $(BUILD)

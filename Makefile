@@ -61,7 +61,8 @@ $(BUILD)/3_2_place.key: $(BUILD)/3_1_global.odb FORCE
 $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.key
 	$(call RUN,3_2_place,openroad -exit -no_init flow/repair.tcl)
 
-# Constraints, macros and supplies of the globally placed design
+# Constraints, macros, supplies, floorplan and scan of the globally
+# placed design
 check: $(BUILD)/3_1_global.odb
 	$(call RUN,check,env CHECK_DB=$< openroad -exit -no_init flow/check.tcl)
 	@tail -1 $(BUILD)/logs/check.log
@@ -73,8 +74,8 @@ report: $(BUILD)/3_2_place.odb
 
 ci-flow: check
 
-# The CI test command. signoff and OpenROAD share the machine with other
-# runs, so they take six cores.
+# The CI test command. signoff shares the machine with other runs, so it
+# takes six cores.
 ci:
 	signoff run signoff/$(BLOCK).toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci-function
 	/usr/bin/python3 -m pytest -q tests/model

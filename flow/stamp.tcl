@@ -23,9 +23,13 @@ for {set index 1} {$index < [llength $argv]} {incr index} {
       lappend lines "value [lindex $argv [incr index]]"
     }
     -json {
+      # Only the RTL's part of the design file counts, so that edits to
+      # the bench's part leave the netlist alone
       set design [lindex $argv [incr index]]
-      lappend files $design
       set fields [json::json2dict [read [open $design]]]
+      foreach field {top files inc} {
+        lappend lines "design $field [dict get $fields $field]"
+      }
       lappend files {*}[dict get $fields files]
       foreach dir [dict get $fields inc] {
         lappend files {*}[glob -nocomplain -type f $dir/*]

@@ -78,6 +78,28 @@
     end
   end
 
+  // irq against the model. The level crosses from the core, so only a difference that
+  // outlasts 16 pclk cycles with the model unchanged counts.
+  bit irq_checks = 1'b1;
+  bit irq_expected = 1'b0;
+  int irq_wrong = 0;
+  int irq_quiet = 0;
+
+  always @(negedge pclk) begin : irq_monitor
+    if (irq_expected != |(int_status & int_enable) || prst_n !== 1'b1 || core_initialising) begin
+      irq_expected = |(int_status & int_enable);
+      irq_wrong = 0;
+      irq_quiet = 0;
+    end else if (irq_quiet < 8)
+      irq_quiet++;
+    else if (monitors_on && irq_checks && irq !== irq_expected) begin
+      irq_wrong++;
+      if (irq_wrong == 16)
+        fail($sformatf("irq is %b for 16 pclk cycles with INT_STATUS %b and INT_ENABLE %b", irq, int_status, int_enable));
+    end else
+      irq_wrong = 0;
+  end
+
   // update port
   logic [39:0] update_queue [$];
   int          update_gap_percent = 0;

@@ -1449,8 +1449,10 @@
     $fclose(file);
     $readmemh(name, replay_memory);
 
+    // The case's own expectations stand in for the register model here.
     allocation_checks = 1'b0;
     epoch_checks = 1'b0;
+    irq_checks = 1'b0;
     keep_taken_words = 1'b1;
     ready_mode = READY_HIGH;
 

@@ -6,7 +6,6 @@ link_design $top
 
 source flow/scan_swap.tcl
 source $block_dir/floorplan.tcl
-source flow/pins.tcl
 source flow/tapcell.tcl
 source flow/pdn.tcl
 

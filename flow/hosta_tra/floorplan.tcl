@@ -64,34 +64,31 @@ place_macro_row [lrange $param_banks 1 1] north $param_x $channel R180
 set macro_halo_x 3.0
 set macro_halo_y 2.16
 
-# Pins: updates on the west edge and allowances on the east edge, both in
-# the middle band; APB, clocks, resets and scan on the north edge in the
-# gap between the flow table and the sum bank, inside the west 70% that
-# the narrow outline keeps
+# Pins: updates on the west edge and allowances on the east edge, spread
+# over the middle band; APB, clocks, resets and scan on the north edge in
+# the gap between the flow table and the sum bank, inside the west 70%
+# that the narrow outline keeps. Clocks and resets sit mid-gap, near the
+# root gates.
+source flow/pins.tcl
 set band_low [expr {$y0 + 42 + 2 * $macro_halo_y}]
 set band_high [expr {$y1 - 42 - 2 * $macro_halo_y}]
-set west {}
-set east {}
-set north {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[string match upd_* $name]} {
-    lappend west $name
-  } elseif {[string match alw_* $name]} {
-    lappend east $name
-  } else {
-    lappend north $name
-  }
-}
+set west [concat [find_ports {upd_valid upd_ready}] [find_ports upd_data*]]
+set east [concat [find_ports {alw_valid alw_ready}] [find_ports alw_data*]]
+place_pin_row $west west $band_low $band_high
+place_pin_row $east east $band_low $band_high
 
+set north [concat \
+  [find_ports scan_in*] [find_ports scan_en] \
+  [find_ports {apb_psel apb_penable apb_pwrite}] [find_ports {apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}] \
+  [find_ports {clk rst_n pclk prst_n}] \
+  [find_ports {apb_pready apb_pslverr}] [find_ports apb_prdata*] [find_ports irq] \
+  [find_ports scan_out*]]
 set north_low [expr {$flow_table_end + 2.0}]
 set north_high [expr {$sum_x - 2.0}]
 if {$north_high > 0.7 * ($x1 + $margin)} {
   error "north pins reach past the west 70% of the die"
 }
-set_io_pin_constraint -region left:$band_low-$band_high -pin_names [lsort -dictionary $west]
-set_io_pin_constraint -region right:$band_low-$band_high -pin_names [lsort -dictionary $east]
-set_io_pin_constraint -region top:$north_low-$north_high -pin_names [lsort -dictionary $north]
+place_pin_row $north north $north_low $north_high
+if {[llength [concat $west $east $north]] != [llength [find_ports *]]} {
+  error "ports left without a place"
+}

@@ -167,12 +167,15 @@
     expect_register(ADDR_SHARE, 32'(share), {what, ": SHARE"});
   endtask
 
-  task automatic check_realloc_cycles(string what);
+  task automatic check_realloc_cycles(string what, longint budget = 0);
     logic [31:0] value;
     read_register(ADDR_REALLOC_CYCLES, value);
     if (value[31:16] != 0 || value < 1024 || longint'(value) > realloc_measured)
       fail($sformatf("%s: REALLOC_CYCLES reads %0d, outside 1,024 to the %0d cycles from the start write to the last word",
                      what, value, realloc_measured));
+    if (budget != 0 && longint'(value) > budget)
+      fail($sformatf("%s: REALLOC_CYCLES reads %0d, more than the %0d of a reallocation without first-pass stalls",
+                     what, value, budget));
   endtask
 
   task automatic check_irq(string what);

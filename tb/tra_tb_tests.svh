@@ -60,7 +60,9 @@
     check_status(what);
     expect_register(ADDR_SHARE, 32'(share), {what, ": SHARE"});
     expect_register(ADDR_REMAINDER, 32'(remainder), {what, ": REMAINDER"});
-    check_realloc_cycles(what);
+
+    // An empty coalescing file gives the first pass no reason to stall.
+    check_realloc_cycles(what, 2170);
   endtask
 
   // offer one update so that it is taken at a chosen cycle
@@ -449,6 +451,7 @@
   endtask
 
   task automatic test_sweep();
+    int     expected_streams;
     int     tenants [$];
     longint total;
     int     demand;
@@ -609,7 +612,15 @@
       set_param(tenants[i], random_below(3000), random_below(256));
     end
     sweep_case("random tenants");
-    sweep_case("random tenants again");
+
+    // parameter reads of bank 1 throughout the later passes
+    quiesce(16);
+    start_reallocation();
+    expected_streams = streams_done + 1;
+    while (streams_done < expected_streams)
+      check_param(2 * random_below(TENANTS / 2) + 1, "read during a reallocation");
+    quiesce(16);
+    check_status("random tenants again");
     clear_case(tenants);
 
     // large shares, so that w x s uses the upper bits of the multiplier
@@ -649,17 +660,16 @@
   endtask
 
   task automatic test_snapshot();
-    // low and high tenants show their demand, a few middle ones are over their caps
-    for (int t = 0; t < 64; t++) begin
-      set_param(t, 24'hFF_FFFF, 0);
-      set_param(TENANTS - 64 + t, 24'hFF_FFFF, 0);
-      queue_install(unused_flow(), t, random_below(4000));
-      queue_install(unused_flow(), TENANTS - 64 + t, random_below(4000));
-    end
-    for (int t = 64; t < 72; t++) begin
-      set_param(t, 100, t - 63);
-      queue_install(unused_flow(), t, 1000 + random_below(4000));
-    end
+    // every tenant shows its demand, but for a few that are over their caps
+    for (int t = 0; t < TENANTS; t++)
+      if (t >= 64 && t < 72) begin
+        set_param(t, 100, t - 63);
+        queue_install(unused_flow(), t, 1000 + random_below(4000));
+      end else begin
+        set_param(t, 24'hFF_FFFF, 0);
+        if (t < 64 || t >= TENANTS - 64)
+          queue_install(unused_flow(), t, random_below(4000));
+      end
     quiesce(16);
 
     pool_range(0, 71);
@@ -676,6 +686,15 @@
 
     pool_range(1, 63, 2);
     snapshot_round("odd tenants filling the file", TRAFFIC_ROTATE, 63);
+
+    pool_range(128, 254, 2);
+    snapshot_round("even tenants 128 to 254 filling the file", TRAFFIC_ROTATE, 200);
+
+    pool_range(257, 383, 2);
+    snapshot_round("odd tenants 257 to 383 filling the file", TRAFFIC_ROTATE, 301);
+
+    pool_range(384, 510, 2);
+    snapshot_round("even tenants 384 to 510 filling the file", TRAFFIC_ROTATE, 510);
 
     realloc_quiet("after the snapshot rounds");
     check_registers("end of the snapshot run");
@@ -1050,6 +1069,15 @@
     quiesce(16);
     check_sums('{0, 5, 100, 475}, "after backpressure");
     realloc_quiet("after backpressure");
+
+    // REALLOC_CYCLES saturates
+    ready_mode = READY_LOW;
+    start_reallocation();
+    wait_cycles(66000);
+    ready_mode = READY_HIGH;
+    wait_streams(streams_done + 1);
+    quiesce(16);
+    expect_register(ADDR_REALLOC_CYCLES, 32'hFFFF, "reallocation held for 66,000 cycles: REALLOC_CYCLES");
     check_registers("end of the backpressure run");
   endtask
 
@@ -1150,6 +1178,17 @@
       check_reset_values($sformatf("after minimum rst_n, round %0d", round));
       check_cleared(37, $sformatf("after minimum rst_n, round %0d", round));
     end
+
+    // rst_n in the first pass with the coalescing file full, so deltas are held in every
+    // entry when the reset comes
+    pool_range(256, 382, 2);
+    start_reallocation();
+    traffic_start(TRAFFIC_ROTATE, RATE_MAX);
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    core_reset(4);
+    check_reset_values("after rst_n with the file full");
+    check_sums(traffic_pool, "after rst_n with the file full");
 
     // the block still works
     give_demand(3, 700);
@@ -1335,6 +1374,7 @@
     real         apb_length;
     real         gap;
     logic [31:0] value;
+    bit          error;
 
     core_length = clk_period * 4.0;
     apb_length = pclk_period * 4.0;
@@ -1419,6 +1459,48 @@
       check_reset_values($sformatf("after both resets, scenario %0d", scenario));
       check_cleared(41, $sformatf("after both resets, scenario %0d", scenario));
     end
+
+    // prst_n drops a PARAM read that waits in the core for the first pass, and a new read
+    // follows at once. rst_n then comes while the core still runs the dropped access, so the
+    // new read has not been taken and must complete normally after initialisation.
+    ready_mode = READY_LOW;
+    start_reallocation();
+    while (apb_lock)
+      @(negedge pclk);
+    apb_lock = 1'b1;
+    @(negedge pclk);
+    next_apb_psel = 1'b1;
+    next_apb_penable = 1'b0;
+    next_apb_pwrite = 1'b0;
+    next_apb_paddr = ADDR_PARAM + 12'd20;
+    next_apb_pstrb = 4'd0;
+    -> drive_inputs;
+    @(negedge pclk);
+    next_apb_penable = 1'b1;
+    -> drive_inputs;
+    repeat (20) @(negedge pclk);
+    if (apb_pready !== 1'b0)
+      fail("a PARAM read in the first pass did not wait");
+    next_prst_n = 1'b0;
+    next_apb_psel = 1'b0;
+    next_apb_penable = 1'b0;
+    -> drive_inputs;
+    apb_reset_count++;
+    #(pclk_period * 4.0);
+    next_prst_n = 1'b1;
+    -> drive_inputs;
+    apb_lock = 1'b0;
+    fork
+      apb_transfer(1'b0, ADDR_CAPACITY, 32'd0, 4'd0, value, error);
+      begin
+        wait_cycles(40);
+        core_reset(4);
+      end
+    join
+    if (error || value != 32'd100000)
+      fail($sformatf("a read raised behind a dropped access and held over rst_n gave %h with pslverr %0d", value, error));
+    ready_mode = READY_HIGH;
+    check_reset_values("after a dropped access and both resets");
 
     give_demand(10, 900);
     set_param(10, 300, 2);

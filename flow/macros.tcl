@@ -1,4 +1,4 @@
-# Macro placement helpers
+# Macro placement procedures
 
 # Macro instances whose names match a pattern, in index order
 proc find_macros {pattern} {

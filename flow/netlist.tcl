@@ -1,4 +1,4 @@
-# Netlist helpers
+# Netlist procedures
 
 # Clock port behind a clock pin, through clock gates and buffers
 proc clock_root {iterm} {

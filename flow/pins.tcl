@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Ports whose names match any of the patterns, in dictionary order
 proc find_ports {patterns} {

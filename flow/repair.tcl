@@ -6,13 +6,13 @@ read_db $out/3_1_global.odb
 source flow/modes.tcl
 estimate_parasitics -placement
 
-# A buffer at every port. The func mode holds scan_en and scan_in by case
-# analysis, and buffer_ports would pass them by, so it runs in shift.
+# Port buffers, then slew, capacitance and wire repair. Both run in the
+# shift mode, which holds nothing constant. The func mode holds scan_en
+# and scan_in by case analysis, and both commands pass such nets by.
 sta::set_cmd_scene shift_slow
 buffer_ports
-sta::set_cmd_scene func_slow
-
 repair_design
+sta::set_cmd_scene func_slow
 detailed_placement
 estimate_parasitics -placement
 

@@ -34,7 +34,9 @@ initialize_floorplan -site $site \
 source $tracks_tcl
 
 # Macros along the north and south edges, leaving the middle band to the
-# west-to-east data flow. Each has a 6 um channel on its pin side.
+# west-to-east data flow. Each has a 6 um channel on its pin side, and is
+# flipped so that its read data pins, which start the read-modify-write
+# paths, face the middle band.
 source flow/macros.tcl
 set channel 6.0
 set flow_table [find_macros *u_flow_table*]
@@ -45,19 +47,19 @@ if {[llength $flow_table] != 8 || [llength $sum_banks] != 2 || [llength $param_b
 }
 
 # Flow table in the west 46%, pins west
-set flow_table_end [place_macro_row [lrange $flow_table 0 3] south $x0 $channel R0]
-place_macro_row [lrange $flow_table 4 7] north $x0 $channel MX
+set flow_table_end [place_macro_row [lrange $flow_table 0 3] south $x0 $channel MX]
+place_macro_row [lrange $flow_table 4 7] north $x0 $channel R0
 
 # Sum banks in the centre, pins west to the drain. The 30 um gap to the
 # flow table holds the north pins, the APB bridge and the root clock gates.
 set sum_x [expr {0.432 * ceil(($flow_table_end + 30.0) / 0.432)}]
-set sum_end [place_macro_row [lrange $sum_banks 0 0] south $sum_x $channel R0]
-place_macro_row [lrange $sum_banks 1 1] north $sum_x $channel MX
+set sum_end [place_macro_row [lrange $sum_banks 0 0] south $sum_x $channel MX]
+place_macro_row [lrange $sum_banks 1 1] north $sum_x $channel R0
 
 # Parameter banks in the east third, mirrored so that pins face the sweep
 set param_x [expr {0.432 * ceil(max($sum_end + 2.0, $x0 + 0.68 * $core_width) / 0.432)}]
-place_macro_row [lrange $param_banks 0 0] south $param_x $channel MY
-place_macro_row [lrange $param_banks 1 1] north $param_x $channel R180
+place_macro_row [lrange $param_banks 0 0] south $param_x $channel R180
+place_macro_row [lrange $param_banks 1 1] north $param_x $channel MY
 
 # Rows stop 3 um short of a macro's side, which leaves each channel free
 # of cells, and 2.16 um above or below it

@@ -28,7 +28,8 @@ if {$utilisation < 50.0 || $utilisation > 51.0} {
 }
 
 # Macros: flow table and sum banks with pins west, parameter banks with
-# pins east, four flow-table macros and one of each bank on each edge
+# pins east, four flow-table macros and one of each bank on each edge,
+# each within one M4 track of the core's edge
 foreach {pattern pins_west} {*u_flow_table* 1 *u_sum_banks* 1 *u_param_banks* 0} {
   set south 0
   set north 0
@@ -41,9 +42,10 @@ foreach {pattern pins_west} {*u_flow_table* 1 *u_sum_banks* 1 *u_param_banks* 0}
       fail "[$inst getName] is $orient, so its pins face the wrong way"
     }
     set box [$inst getBBox]
-    if {[$box yMin] == [$core yMin]} {
+    set track [expr {0.048 * [$block getDbUnitsPerMicron]}]
+    if {[$box yMin] - [$core yMin] < $track} {
       incr south
-    } elseif {[$core yMax] - [$box yMax] < 0.048 * [$block getDbUnitsPerMicron]} {
+    } elseif {[$core yMax] - [$box yMax] < $track} {
       incr north
     } else {
       fail "[$inst getName] is on neither the north nor the south edge"

@@ -692,3 +692,56 @@ Known weaknesses
 * A core reset that comes after the core half has raised ``acknowledge`` but before the ``pclk`` half has seen it completes the transfer with its own response, not with ``apb_pslverr``. Its effect is still undone by the reset.
 * ``first_pass`` is an OR of two sweep flops, and the root enables of ``g_upd`` and ``g_sum`` are ORs of flops from several units, not single flops.
 * The worst reallocation has 49 cycles of margin against 2,600 at the sum-bank latency of three cycles. Each added cycle of latency costs one.
+
+Size
+----
+
+The cell count was taken at the first synthesis of the full RTL (``make synth``), before any other sizing decision. The coalescing file moves it most, so ``COAL_ENTRIES`` was set within its accepted range of 8 to 32 to come nearest the plan's estimate of 48,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COAL_ENTRIES``
+     - Cells, with the 12 SRAMs
+     - Flops
+     - Standard-cell area
+   * - 16
+     - 17,140
+     - 3,226
+     - 2,351 um2
+   * - 32
+     - 21,824
+     - 3,872
+     - 2,973 um2
+
+Both counts are far below the estimate, so the file takes the largest accepted size, 32 entries, and the planned size of the block is corrected to about 22,000 cells. Nothing was added or removed to approach the estimate. The sign-off limit on the synthesised cell count (at most 1.5 times the planned size) is met by a wide margin.
+
+Floorplan
+---------
+
+The core area is the scan-inserted netlist's cell area plus the twelve SRAMs (7,724.6 um2) over 0.51. The first floorplan of the 32-entry netlist had 3,254.6 um2 of cells after scan flop substitution, so the core is 21,596 um2, 180.1 um wide and 119.9 um tall (1.5 to 1), with a 2.16 um margin to the die edge.
+
+The SRAMs are 42 um tall and stand along the north and south edges, flipped so that their pins face the middle band of about 31 um, which carries the west-to-east data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+   * - west, 52% of the width
+     - flow table, FT0 to FT3 on the south edge and FT4 to FT7 on the north, each with a 6 um channel on its pin side. The update pipeline and the flow-table read mux sit in the band between them
+   * - north gap, 30 um
+     - north pins, APB bridge, clock entry and root clock gates, between FT7 and SB1
+   * - centre
+     - sum banks SB0 (south) and SB1 (north), pins west to the drain and the readers. The coalescing file sits in the band west of them
+   * - east third
+     - parameter banks PB0 (south) and PB1 (north), mirrored so that their pins face the sweep. Sweep, divider, multiplier and output queue sit at the east edge
+
+The flow table takes 52% of the width rather than the 46% of the plan, because the block is smaller than the estimate while the SRAMs keep their size. Rate-update pins lie on the west edge and allowance pins on the east edge, both within the middle band. APB, clock, reset and scan pins lie on the north edge in the gap, inside the west 70% of the die, so a narrower outline keeps them in place.
+
+The supply grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and M8 and M9 straps, with the block's supply pins on M9. Signals route on M2 to M7.
+
+Scan
+----
+
+Every functional flop is a scan flop (ASAP7 ``SDFHx1``, which has only an inverted output, so a chain inverts at each stage). The exceptions are the flops with an asynchronous clear in ``tra_reset_sync`` and the first stage of each synchroniser, which stay plain flops and are on no chain. Eight chains are stitched by location after global placement: ``scan_in[0]`` to ``scan_out[0]`` holds the ``pclk`` flops and the other seven hold the ``clk`` flops, so no chain mixes clocks and none needs a lockup latch. In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is a timed input, so shift and capture paths are both timed. Every clock gate's test enable is ``scan_en``.

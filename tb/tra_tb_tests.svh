@@ -12,6 +12,17 @@
     wait_updates_taken();
   endtask
 
+  task automatic expect_ready_idle(string what);
+    int low = 0;
+    repeat (32) begin
+      @(negedge clk);
+      if (upd_ready !== 1'b1)
+        low++;
+    end
+    if (low != 0)
+      fail($sformatf("%s: upd_ready is low in %0d of 32 cycles with no update offered", what, low));
+  endtask
+
   // demands and parameters
   task automatic give_demand(int tenant, longint demand);
     longint left = demand;
@@ -303,6 +314,27 @@
     longint taken;
     real    rate;
     int     target = 100;
+    int     tenant;
+
+    // Zero entry without a reallocation. The same rate three edges after the install gives a
+    // zero delta at the entry's D3 edge. Under the first drain rule each tenant here would
+    // keep a dead entry, and 40 of them would hold U4 for good.
+    for (int i = 0; i < 40; i++) begin
+      flow = i == 0 ? 1 : unused_flow();
+      tenant = i == 0 ? 0 : 400 + i;
+      record_takes = 1'b1;
+      take_cycles.delete();
+      queue_install(flow, tenant, 3);
+      wait_updates_taken();
+      taken = take_cycles[0];
+      offer_at(update_word(OP_UPDATE, flow, tenant, 3), taken + 3);
+      wait_updates_taken();
+      if (take_cycles.size() != 2 || take_cycles[1] != taken + 3)
+        fail($sformatf("zero entry: the repeated rate of flow %0d was not taken three edges after its install", flow));
+      wait_cycles(12);
+    end
+    expect_ready_idle("after 40 zero entries");
+    check_sums('{0, 401, 420, 439}, "after 40 zero entries");
 
     // many updates for one tenant
     record_takes = 1'b1;
@@ -583,6 +615,15 @@
     expect_result("W3 = 0", 390, 90, 1'b1);
     clear_case('{70, 71});
 
+    // w x s = 16 x 4096 comes from the upper half of the weight alone
+    write_register(ADDR_CAPACITY, 32'd65536);
+    give_demand(80, 100000);
+    set_param(80, 0, 16);
+    sweep_case("weight 16, share 4096");
+    expect_word(80, 65536, 1'b1, 1'b0);
+    expect_result("weight 16, share 4096", 4096, 0, 1'b1);
+    clear_case('{80});
+
     // D saturates at 2^24 - 1 and the sum of B needs 33 bits
     write_register(ADDR_CAPACITY, 32'hFF_FFFF);
     for (int i = 0; i < 130; i++) begin
@@ -659,17 +700,186 @@
     check_sums('{traffic_pool[0], traffic_pool[traffic_pool.size() - 1]}, what);
   endtask
 
+  // Edges are placed against r, the edge at which pass 1 reads tenant 0. The start is
+  // REALLOC_CYCLES edges before the last word is taken, the fence fills the next 8 cycles
+  // and tenant 0 is taken at the end of the ninth, so r = last word - REALLOC_CYCLES + 9.
+  // The distance from the setup phase of the START write to r moves with the pclk phase,
+  // so every case measures r afterwards and is repeated until its edges fall as planned.
+  // The cases keep that outcome in a queue, because Verilator 5.046 lost a bit local of
+  // these tasks across their waits.
+  longint pass1_lead = 0;
+
+  task automatic offer_from_setup(logic [39:0] words [$], int offsets [$], output longint setup);
+    @(posedge apb_psel);
+    setup = cycle;
+    foreach (words[i])
+      offer_at(words[i], setup + pass1_lead + offsets[i]);
+  endtask
+
+  task automatic measure_pass1(longint setup, output longint r);
+    logic [31:0] value;
+    read_register(ADDR_REALLOC_CYCLES, value);
+    r = stream_end_cycle - longint'(value[15:0]) + 9;
+    pass1_lead = r - setup;
+  endtask
+
+  task automatic place_around_pass1(logic [39:0] words [$], int offsets [$], output longint r, output int placed [$]);
+    longint setup;
+    int     expected = streams_done + 1;
+
+    quiesce(16);
+    record_takes = 1'b1;
+    take_cycles.delete();
+    fork
+      start_reallocation();
+      offer_from_setup(words, offsets, setup);
+    join
+    wait_updates_taken();
+    wait_streams(expected);
+    quiesce(16);
+    record_takes = 1'b0;
+    measure_pass1(setup, r);
+    placed.delete();
+    foreach (take_cycles[i])
+      placed.push_back(int'(take_cycles[i] - r));
+  endtask
+
+  // snapshot point, r - 3 in and r - 2 out
+  task automatic snapshot_point_case();
+    int          targets [$] = '{-4, -3, -2, -1};
+    int          placed [$];
+    bit          done [$];
+    longint      r;
+    longint      base;
+    longint      expected;
+    logic [31:0] value;
+
+    foreach (targets[k]) begin
+      done.delete();
+      repeat (8)
+        if (done.size() == 0) begin
+          base = tenant_sum[0];
+          place_around_pass1('{update_word(OP_INSTALL, 0, 0, 2)}, '{targets[k]}, r, placed);
+          if (placed.size() != 1)
+            fail($sformatf("snapshot point: %0d takes for one install", placed.size()));
+          else begin
+            if (placed[0] == targets[k])
+              done.push_back(1'b1);
+            expected = base + (placed[0] <= -3 ? 2 : 0);
+            if (longint'(finished_word[0][23:0]) != expected)
+              fail($sformatf("snapshot point: install taken at r%0d, tenant 0 has allowance %0d, expected demand %0d",
+                             placed[0], finished_word[0][23:0], expected));
+            select_tenant(0);
+            read_register(ADDR_TENANT_DEMAND, value);
+            if (longint'(value) != expected)
+              fail($sformatf("snapshot point: install taken at r%0d, TENANT_DEMAND of tenant 0 reads %0d, expected %0d",
+                             placed[0], value, expected));
+          end
+          queue_remove(0);
+          quiesce(16);
+        end
+      if (done.size() == 0)
+        fail($sformatf("snapshot point: no install could be placed at r%0d in 8 reallocations", targets[k]));
+    end
+  endtask
+
+  // drain adder fed by a stale bank read
+  task automatic drain_adder_case();
+    longint setup;
+    longint r;
+    longint taken;
+    int     expected;
+    bit     done [$];
+
+    queue_install(0, 0, 1);
+    for (int t = 4; t < TENANTS; t += 2)
+      queue_install(unused_flow(), t, 1000 + t);
+    quiesce(16);
+    pool_range(4, TENANTS - 2, 2);
+
+    repeat (8)
+      if (done.size() == 0) begin
+        expected = streams_done + 1;
+        record_takes = 1'b1;
+        take_cycles.delete();
+        fork
+          start_reallocation();
+          begin
+            offer_from_setup('{update_word(OP_INSTALL, 1, 2, 1)}, '{-6}, setup);
+            wait_updates_taken();
+            taken = take_cycles[0];
+            traffic_start(TRAFFIC_CHANGE, 5000);
+            wait_cycles(560);
+            traffic_stop();
+          end
+        join
+        wait_streams(expected);
+        quiesce(16);
+        record_takes = 1'b0;
+        measure_pass1(setup, r);
+        check_sums('{2, 0, 4, 6, 100, 256, 510}, $sformatf("drain adder, flow 1 taken at r%0d", taken - r));
+        if (taken == r - 6)
+          done.push_back(1'b1);
+        else begin
+          queue_remove(1);
+          quiesce(16);
+        end
+      end
+    if (done.size() == 0)
+      fail("drain adder: flow 1 could not be placed at r-6 in 8 reallocations");
+
+    // every sum exactly, through the demands of a quiet reallocation
+    realloc_quiet("after drains in the first pass");
+    queue_remove(0);
+    queue_remove(1);
+    quiesce(16);
+  endtask
+
+  // zero entry merged at its D3 edge
+  task automatic zero_entry_pass1_case();
+    int     placed [$];
+    longint r;
+    bit     done [$];
+
+    repeat (8)
+      if (done.size() == 0) begin
+        place_around_pass1('{update_word(OP_INSTALL, 0, 2, 3), update_word(OP_INSTALL, 1, 2, 1), update_word(OP_UPDATE, 0, 2, 2)},
+                           '{-4, -2, 0}, r, placed);
+        if (placed.size() == 3 && placed[0] == -4 && placed[1] == -2 && placed[2] == 0)
+          done.push_back(1'b1);
+        expect_ready_idle("zero entry in the first pass");
+        check_sums('{2}, "zero entry in the first pass");
+        queue_remove(0);
+        queue_remove(1);
+        quiesce(16);
+      end
+    if (done.size() == 0)
+      fail("zero entry in the first pass: the three updates could not be placed at r-4, r-2 and r in 8 reallocations");
+  endtask
+
   task automatic test_snapshot();
     // every tenant shows its demand, but for a few that are over their caps
     for (int t = 0; t < TENANTS; t++)
-      if (t >= 64 && t < 72) begin
+      if (t >= 64 && t < 72)
         set_param(t, 100, t - 63);
-        queue_install(unused_flow(), t, 1000 + random_below(4000));
-      end else begin
+      else
         set_param(t, 24'hFF_FFFF, 0);
-        if (t < 64 || t >= TENANTS - 64)
-          queue_install(unused_flow(), t, random_below(4000));
-      end
+
+    // update-pipeline model cases, after a quiet reallocation that measures r
+    begin
+      int     placed [$];
+      longint r;
+      place_around_pass1('{}, '{}, r, placed);
+    end
+    snapshot_point_case();
+    drain_adder_case();
+    zero_entry_pass1_case();
+
+    for (int t = 0; t < TENANTS; t++)
+      if (t >= 64 && t < 72)
+        queue_install(unused_flow(), t, 1000 + random_below(4000));
+      else if (t < 64 || t >= TENANTS - 64)
+        queue_install(unused_flow(), t, random_below(4000));
     quiesce(16);
 
     pool_range(0, 71);

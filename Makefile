@@ -13,6 +13,10 @@ export BLOCK_DIR := flow/$(BLOCK)
 export OUT := $(BUILD)
 export TMPDIR := /tmp
 
+# Threads of the stages from the clock tree on. Placement keeps the
+# block's own fixed count, so that it repeats exactly.
+export THREADS ?= 8
+
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/asap7.tcl $(BLOCK_DIR)/setup.tcl
 OPEN := $(SETUP) flow/open.tcl
@@ -22,7 +26,7 @@ RUN = @mkdir -p $(BUILD)/logs; start=$$(date +%s); echo "$(1)"; \
   echo "$(1): $$(( $$(date +%s) - start )) s"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global place check report ci-flow ci model clean FORCE
+.PHONY: all synth floorplan global place cts check report ci-flow ci model clean FORCE
 
 all: place
 
@@ -30,6 +34,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_1_global.odb
 place: $(BUILD)/3_2_place.odb
+cts: $(BUILD)/4_cts.odb
 
 # Synthesis
 $(BUILD)/1_synth.key: FORCE
@@ -60,6 +65,20 @@ $(BUILD)/3_2_place.key: $(BUILD)/3_1_global.odb FORCE
 
 $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.key
 	$(call RUN,3_2_place,openroad -exit -no_init flow/repair.tcl)
+
+# Clock tree, with the macros joined to it afterwards
+$(BUILD)/4_1_cts.key: $(BUILD)/3_2_place.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/cts.tcl flow/netlist.tcl flow/clock_report.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.key
+	$(call RUN,4_1_cts,openroad -exit -no_init flow/cts.tcl)
+
+# Setup and hold repair on the built tree
+$(BUILD)/4_cts.key: $(BUILD)/4_1_cts.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/cts_repair.tcl flow/slack.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.key
+	$(call RUN,4_cts,openroad -exit -no_init flow/cts_repair.tcl)
 
 # Constraints, macros, supplies, floorplan and scan of the globally
 # placed design

@@ -39,5 +39,12 @@ set modes {
   shift constraints/hosta_tra.shift.sdc
 }
 
+# The port budgets of each mode, which are read again once the tree is
+# built
+set port_constraints {
+  func constraints/hosta_tra.ports.sdc
+  shift {constraints/hosta_tra.ports.sdc constraints/hosta_tra.scan.sdc}
+}
+
 # Placement
 set place_density 0.60

@@ -17,6 +17,9 @@ export TMPDIR := /tmp
 # block's own fixed count, so that it repeats exactly.
 export THREADS ?= 8
 
+# Python with the klayout module, for the GDS and the pictures
+PYTHON_EXE ?= python3
+
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/asap7.tcl $(BLOCK_DIR)/setup.tcl
 OPEN := $(SETUP) flow/open.tcl
@@ -26,7 +29,7 @@ RUN = @mkdir -p $(BUILD)/logs; start=$$(date +%s); echo "$(1)"; \
   echo "$(1): $$(( $$(date +%s) - start )) s"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global place cts check report ci-flow ci model clean FORCE
+.PHONY: all synth floorplan global place cts route gds pictures signoff check report ci-flow ci model clean FORCE
 
 all: place
 
@@ -35,6 +38,8 @@ floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_1_global.odb
 place: $(BUILD)/3_2_place.odb
 cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_3_fill.odb
+gds: $(BUILD)/6_final.gds
 
 # Synthesis
 $(BUILD)/1_synth.key: FORCE
@@ -80,6 +85,61 @@ $(BUILD)/4_cts.key: $(BUILD)/4_1_cts.odb FORCE
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.key
 	$(call RUN,4_cts,openroad -exit -no_init flow/cts_repair.tcl)
 
+# Global route with timing repair
+$(BUILD)/5_1_grt.key: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/route_global.tcl flow/slack.tcl flow/clock_report.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.key
+	$(call RUN,5_1_grt,openroad -exit -no_init flow/route_global.tcl)
+
+# Detailed route, antennas and fill
+$(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/route_detail.tcl $(OPEN)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
+	$(call RUN,5_2_route,openroad -exit -no_init flow/route_detail.tcl)
+
+$(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/fill.tcl $(OPEN)
+
+$(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.key
+	$(call RUN,5_3_fill,env FILL_DB=$< FILLED_DB=$@ openroad -exit -no_init flow/fill.tcl)
+
+# Timing ECO on the routed database, with its extracted parasitics
+$(BUILD)/5_3_fill.spef: $(BUILD)/5_3_fill.odb
+	$(call RUN,5_3_extract,env EXTRACT_DB=$< EXTRACT_SPEF=$@ openroad -exit -no_init flow/extract.tcl)
+
+$(BUILD)/6_1_eco.key: $(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef FORCE
+	@$(STAMP) $@ -tool openroad $< flow/eco.tcl flow/extract.tcl flow/slack.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
+	$(call RUN,6_1_eco,openroad -exit -no_init flow/eco.tcl)
+
+# Final database, DEF and netlist
+$(BUILD)/6_final.key: $(BUILD)/6_1_eco.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/final.tcl flow/slack.tcl flow/clock_report.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key
+	$(call RUN,6_final,openroad -exit -no_init flow/final.tcl)
+
+# GDS from the final DEF and the kit's cell layouts, cells kept as
+# instances. The layer map's LEF paths count from the DEF's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
+	@grep -c ERROR $(BUILD)/logs/6_gds.log | grep -qx 0 || { grep ERROR $(BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
+
 # Constraints, macros, supplies, floorplan and scan of the globally
 # placed design
 check: $(BUILD)/3_1_global.odb
@@ -100,6 +160,29 @@ ci:
 	/usr/bin/python3 -m pytest -q tests/model
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml -j 6 --early $(BUILD)/3_1_global.odb --out build/signoff/ci-early
+
+# Pictures of the placed block, cells by kind, and of the routed one
+pictures: $(BUILD)/4_cts.odb $(BUILD)/6_final.gds
+	env PICTURE_DB=$(BUILD)/4_cts.odb PICTURE_BOXES=$(BUILD)/4_cts.boxes \
+	  openroad -exit -no_init flow/cell_boxes.tcl > $(BUILD)/logs/pictures.log 2>&1
+	$(PYTHON_EXE) flow/picture.py cells $(BUILD)/4_cts.boxes runs/placed.png
+	$(PYTHON_EXE) flow/picture.py metal $(BUILD)/6_final.gds runs/routed.png \
+	  $(BUILD)/klayout.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# The whole sign-off run on the final layout, both modes and every
+# corner, then the project's own checks. Each runs whatever the other
+# gives, and the target fails if either does. Without the checks' make
+# file they have not run, which fails too.
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+endif
+
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/$(BLOCK).toml -j 8 --out build/signoff/full || status=1; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) checks CHECKS_DB=$(BUILD)/6_final.odb || status=1; \
+	else echo "project checks: scripts/checks.mk is missing, so they did not run"; status=1; fi; \
+	exit $$status
 
 # Murphi models, outside CI
 model:

@@ -1,0 +1,17 @@
+# Final database, DEF and netlist, and the slack on extracted parasitics
+
+source flow/open.tcl
+read_db $out/6_1_eco.odb
+set ::clock_tree_built 1
+source flow/modes.tcl
+set_thread_count $::env(THREADS)
+source flow/slack.tcl
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_scene_slack
+source flow/clock_report.tcl
+report_design_area

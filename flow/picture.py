@@ -1,0 +1,78 @@
+# Layout picture, 1000 pixels wide: the cells of a placed design by kind
+# (from flow/cell_boxes.tcl), or the routing of a GDS
+#
+#   python3 flow/picture.py cells BOXES PICTURE.png
+#   python3 flow/picture.py metal GDS PICTURE.png TECHNOLOGY.lyt LAYERS.lyp
+
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+kind, layout_file, picture = sys.argv[1:4]
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+
+if kind == "cells":
+    # One box a cell, on a layer for each kind, later kinds on top
+    kinds = [
+        ("tap", "#e0e0e0"),
+        ("logic", "#9ecae1"),
+        ("buffer", "#fdae6b"),
+        ("register", "#3182bd"),
+        ("clock", "#e6550d"),
+        ("gate", "#a50f15"),
+        ("macro", "#969696"),
+    ]
+    layout = db.Layout()
+    cell = layout.create_cell("picture")
+    with open(layout_file) as boxes:
+        for line in boxes:
+            words = line.split()
+            if words[0] == "die":
+                layout.dbu = 1.0 / float(words[5])
+                cell.shapes(layout.layer(100, 0)).insert(db.Box(*map(int, words[1:5])))
+            else:
+                index = [name for name, colour in kinds].index(words[0])
+                cell.shapes(layout.layer(index + 1, 0)).insert(db.Box(*map(int, words[1:5])))
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for index, (name, colour) in enumerate(kinds):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{index + 1}/0"
+        properties.fill_color = int(colour[1:], 16)
+        properties.frame_color = int(colour[1:], 16)
+        properties.dither_pattern = 0
+        properties.name = name
+        view.insert_layer(view.end_layers(), properties)
+    outline = lay.LayerPropertiesNode()
+    outline.source = "100/0"
+    outline.frame_color = 0x000000
+    outline.dither_pattern = 1
+    view.insert_layer(view.end_layers(), outline)
+else:
+    # Drawn metal only: M2 to M7 carry the signals, M8 and M9 the supplies
+    technology_file, layers_file = sys.argv[4:6]
+    technology = db.Technology()
+    technology.load(technology_file)
+    source = db.Layout()
+    source.read(layout_file, technology.load_layout_options)
+    view.show_layout(source, False)
+    view.load_layer_props(layers_file)
+    metals = {20, 30, 40, 50, 60, 70, 80, 90, 235}
+    for properties in view.each_layer():
+        index = properties.layer_index()
+        info = source.get_info(index) if index >= 0 else None
+        properties.visible = info is not None and info.layer in metals and info.datatype == 0
+    layout = source
+
+view.max_hier()
+box = layout.top_cell().dbbox()
+view.zoom_box(box)
+width = 1000
+height = int(width * box.height() / box.width())
+view.save_image(picture, width, height)

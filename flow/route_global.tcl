@@ -1,0 +1,32 @@
+# Global route with timing repair on its parasitics
+
+source flow/open.tcl
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+source flow/modes.tcl
+set_thread_count $::env(THREADS)
+source flow/slack.tcl
+
+# Signals on M2 to M7, the same for clocks. M8 and M9 carry only supplies.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scene_slack
+
+# Repairs on routed estimates, each followed by an incremental route of
+# the nets that they touched
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_scene_slack
+source flow/clock_report.tcl
+write_guides $out/5_1_route.guide
+write_db $out/5_1_grt.odb

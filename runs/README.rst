@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one build of the stage named, on the commit given (a working
+copy is named by the commit that followed it). Slack is the worst at the
+slow corner for setup and at the fast corner for hold, in the functional
+mode unless a note says otherwise, in ps. Timing before routing uses
+placement or global-route estimates, and from the ECO on it uses
+parasitics extracted by OpenRCX. Area is the standard-cell area without
+taps and fill, with the utilisation of the core (cells, taps and macros).
+
+The placed block after the clock tree (``make pictures``) has the macros
+in grey, registers in dark blue, other logic in light blue, buffers in
+orange, the clock tree's buffers in red and the clock gates in dark red:
+
+.. image:: placed.png
+
+Records of the runs that decided something:
+
+* `clock_tree.rst <clock_tree.rst>`_: balance of the gated tree and port
+  budgets after the tree
+
+=========  ==========  ==========  =======  ==========  ========  =======  ===============
+commit     stage       setup WNS   TNS      hold WNS    overflow  DRC      cell area
+=========  ==========  ==========  =======  ==========  ========  =======  ===============
+8339087    3_2_place   +1.9        0        +0.2        0 (1)     --       3,335 um2, 51.5%
+45c77da    4_1_cts     -334        -131.7n  -319        --        --       first tree (2)
+45c77da    4_cts       +10.6       0        +14.5       --        --       3,887 um2, 54.1%
+45c77da    5_1_grt     +5.2        0        +7.6        0         --       3,912 um2, 54.2%
+(3)        5_2_route   --          --       --          --        2,211    pass 1 of the router
+=========  ==========  ==========  =======  ==========  ========  =======  ===============
+
+(1) Trial global route on the placed database, ideal clocks.
+(2) The tree builder's own delay chains, before the fix in
+``clock_tree.rst``; not kept.
+(3) The commit that adds the routing stages. The DRC column is the
+detailed router's count after its first optimisation pass (12,067
+after the initial pass), mostly end-of-line keep-out and shorts on M2.

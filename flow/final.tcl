@@ -7,6 +7,15 @@ source flow/modes.tcl
 set_thread_count $::env(THREADS)
 source flow/slack.tcl
 
+# A net named like a cell stops Yosys from reading the netlist, and the
+# clock tree's delay chains name both alike, so such nets are renamed
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

@@ -34,6 +34,42 @@ sdc = ["constraints/hosta_tra.func.sdc"]
 name = "shift"
 sdc = ["constraints/hosta_tra.shift.sdc"]
 
+# The bridge's request and acknowledge levels and the interrupt level each
+# cross through a two-flop tra_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["irq_level", "u_apb_bridge.acknowledge", "u_apb_bridge.request"]
+reason = "four-phase request and acknowledge levels of the APB bridge, and the interrupt level, each through tra_sync"
+
+# The payload is loaded at the edge that raises request and held until
+# acknowledge is seen, and the response is loaded at the edge that raises
+# acknowledge and held until request falls. The other side takes each
+# only once that level has passed its synchroniser.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.write_q", "u_apb_bridge.address_q", "u_apb_bridge.wdata_q", "u_apb_bridge.strb_q", "u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "APB payload and response, held while the request or acknowledge level is up and read behind that level's synchroniser"
+
+# Both resets are asserted asynchronously and released through
+# tra_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ctrl.u_reset_sync.release_n"]
+reason = "core reset, released through tra_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n"]
+to = ["u_apb_bridge.u_preset_sync.release_n"]
+reason = "APB reset, released through tra_reset_sync"
+
+# The interface specification ignores the APB protection bits
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "apb_pprot is ignored: every register accepts every protection type"
+
 # Scan flops, chains and the scan_out gates come from the flow
 [[inserted]]
 hold = { scan_en = 0 }

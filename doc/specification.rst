@@ -745,3 +745,10 @@ Scan
 ----
 
 Every functional flop is a scan flop (ASAP7 ``SDFHx1``, which has only an inverted output, so a chain inverts at each stage). The exceptions are the flops with an asynchronous clear in ``tra_reset_sync`` and the first stage of each synchroniser, which stay plain flops and are on no chain. Eight chains are stitched by location after global placement: ``scan_in[0]`` to ``scan_out[0]`` holds the ``pclk`` flops and the other seven hold the ``clk`` flops, so no chain mixes clocks and none needs a lockup latch. In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is a timed input, so shift and capture paths are both timed. Every clock gate's test enable is ``scan_en``.
+
+Clock tree
+----------
+
+The four root gates stand a few rows under the ``clk`` and ``pclk`` pins in the north gap, and each drives a tree of LVT buffers of its own, with the leaf gates from synthesis below. Clock wires are estimated on M5. The SRAMs' clock pins are left off the tree while it is built and are then hung on it, each through a buffer beside its pin, at the point whose latency comes nearest that of the registers. Otherwise the tree builder gives the SRAMs a tree of their own, clocked well ahead of the registers. The run record ``runs/clock_tree.rst`` explains how the registers behind leaf gates and the ungated ones are balanced.
+
+Sign-off counts only registers in its skew and latency figures, so the project's own check (``make check-clock-tree``) measures every sink, the twelve SRAM clock pins included, at the slow and fast corners. Its targets are a skew of at most 5% of the clock period (56 ps on ``clk``) and an insertion delay of at most 30% of the period (333 ps on ``clk``). The constraints set no ``set_max_transition -clock_path``, so the clock-pin slew is held only to Liberty's limits and sign-off's, and ``make check-clock-slew`` reports it without a limit of its own.

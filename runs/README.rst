@@ -19,6 +19,7 @@ Records of the runs that decided something:
 
 * `clock_tree.rst <clock_tree.rst>`_: balance of the gated tree and port
   budgets after the tree
+* `detailed_route.rst <detailed_route.rst>`_: the first detailed route
 
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 commit     stage       setup WNS   TNS      hold WNS    overflow  DRC      cell area
@@ -27,12 +28,12 @@ commit     stage       setup WNS   TNS      hold WNS    overflow  DRC      cell 
 45c77da    4_1_cts     -334        -131.7n  -319        --        --       first tree (2)
 45c77da    4_cts       +10.6       0        +14.5       --        --       3,887 um2, 54.1%
 45c77da    5_1_grt     +5.2        0        +7.6        0         --       3,912 um2, 54.2%
-(3)        5_2_route   --          --       --          --        2,211    pass 1 of the router
+(3)        5_2_route   --          --       --          --        133      after pass 6
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
 (2) The tree builder's own delay chains, before the fix in
 ``clock_tree.rst``; not kept.
-(3) The commit that adds the routing stages. The DRC column is the
-detailed router's count after its first optimisation pass (12,067
-after the initial pass), mostly end-of-line keep-out and shorts on M2.
+(3) Commits 1d11d2d and 09f2274, on the database of 45c77da. The DRC
+column is the detailed router's marker count after its sixth pass; the
+route had not finished (``detailed_route.rst``).

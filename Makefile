@@ -156,7 +156,7 @@ ci-flow: check
 # The CI test command. signoff shares the machine with other runs, so it
 # takes six cores.
 ci:
-	signoff run signoff/$(BLOCK).toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/$(BLOCK).toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	/usr/bin/python3 -m pytest -q tests/model
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml -j 6 --early $(BUILD)/3_1_global.odb --out build/signoff/ci-early

@@ -106,3 +106,38 @@ sources.VSS = [
   ["M9", 135.76, 81.0], ["M9", 135.76, 87.0], ["M9", 135.76, 93.0],
   ["M9", 178.96, 81.0], ["M9", 178.96, 87.0], ["M9", 178.96, 93.0],
 ]
+
+# Faults of the project's own checks (scripts/checks.mk). Each build
+# damages the check's default input in the copy, so the paths follow
+# CHECKS_DB and CHECKS_FLOORPLAN_DB there. The two clock-tree checks get
+# their entries once they pass on the routed database.
+
+[[fault]]
+name = "outline_shrunk"
+build = "tests/checks/make_bad_inputs.sh utilisation build/flow/2_floorplan.odb build/flow/2_floorplan.odb"
+command = "make check-utilisation"
+says = "outside 51% +- 1"
+
+[[fault]]
+name = "slvt_third"
+build = "tests/checks/make_bad_inputs.sh slvt build/flow/3_2_place.odb build/flow/3_2_place.odb"
+command = "make check-slvt"
+says = "more than 28%"
+
+[[fault]]
+name = "free_running_flops"
+build = "tests/checks/make_bad_inputs.sh free_running build/flow/3_2_place.odb build/flow/3_2_place.odb"
+command = "make check-idle-power"
+says = "more than 15%"
+
+[[fault]]
+name = "lost_reset"
+build = "tests/checks/make_bad_inputs.sh reset rtl rtl"
+command = "make check-reset-x"
+says = "are X or Z after reset"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "tests/checks/make_bad_inputs.sh scan build/flow/3_2_place.odb build/flow/3_2_place.odb"
+command = "make check-scan-shift"
+says = "a chain does not shift its pattern to scan_out"

@@ -752,3 +752,8 @@ Clock tree
 The four root gates stand a few rows under the ``clk`` and ``pclk`` pins in the north gap, and each drives a tree of LVT buffers of its own, with the leaf gates from synthesis below. Clock wires are estimated on M5. The SRAMs' clock pins are left off the tree while it is built and are then hung on it, each through a buffer beside its pin, at the point whose latency comes nearest that of the registers. Otherwise the tree builder gives the SRAMs a tree of their own, clocked well ahead of the registers. The run record ``runs/clock_tree.rst`` explains how the registers behind leaf gates and the ungated ones are balanced.
 
 Sign-off counts only registers in its skew and latency figures, so the project's own check (``make check-clock-tree``) measures every sink, the twelve SRAM clock pins included, at the slow and fast corners. Its targets are a skew of at most 5% of the clock period (56 ps on ``clk``) and an insertion delay of at most 30% of the period (333 ps on ``clk``). The constraints set no ``set_max_transition -clock_path``, so the clock-pin slew is held only to Liberty's limits and sign-off's, and ``make check-clock-slew`` reports it without a limit of its own.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c330bcc, which set ``COAL_ENTRIES`` to 32. The layout runs after it called for no RTL change, because the longest paths (the drain pick into ``engine_d0`` and ``engine_word``, and the coalescing file's merge) met timing with placement repair. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.

@@ -17,6 +17,7 @@ orange, the clock tree's buffers in red and the clock gates in dark red:
 
 Records of the runs that decided something:
 
+* `placement.rst <placement.rst>`_: the first placement, worst paths, cell count and utilisation
 * `clock_tree.rst <clock_tree.rst>`_: balance of the gated tree and port
   budgets after the tree
 * `detailed_route.rst <detailed_route.rst>`_: the first detailed route

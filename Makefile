@@ -17,6 +17,10 @@ export TMPDIR := /tmp
 # block's own fixed count, so that it repeats exactly.
 export THREADS ?= 8
 
+# Global and detailed route take six, which leaves room for a second
+# openroad run beside them
+ROUTE_THREADS ?= 6
+
 # Python with the klayout module, for the GDS and the pictures
 PYTHON_EXE ?= python3
 
@@ -87,30 +91,30 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.key
 
 # Global route with timing repair
 $(BUILD)/5_1_grt.key: $(BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ -tool openroad $< flow/route_global.tcl flow/slack.tcl flow/clock_report.tcl flow/modes.tcl $(SDC) $(OPEN)
+	@$(STAMP) $@ -tool openroad -value "threads $(ROUTE_THREADS)" $< flow/route_global.tcl flow/route_layers.tcl flow/slack.tcl flow/clock_report.tcl flow/modes.tcl $(SDC) $(OPEN)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.key
-	$(call RUN,5_1_grt,openroad -exit -no_init flow/route_global.tcl)
+	$(call RUN,5_1_grt,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init flow/route_global.tcl)
 
 # Detailed route, antennas and fill
 $(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.odb FORCE
-	@$(STAMP) $@ -tool openroad $< flow/route_detail.tcl $(OPEN)
+	@$(STAMP) $@ -tool openroad -value "threads $(ROUTE_THREADS)" $< flow/route_detail.tcl $(OPEN)
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
-	$(call RUN,5_2_route,openroad -exit -no_init flow/route_detail.tcl)
+	$(call RUN,5_2_route,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init flow/route_detail.tcl)
 
 $(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ -tool openroad $< flow/fill.tcl $(OPEN)
 
 $(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.key
-	$(call RUN,5_3_fill,env FILL_DB=$< FILLED_DB=$@ openroad -exit -no_init flow/fill.tcl)
+	$(call RUN,5_3_fill,env FILL_DB=$(BUILD)/5_2_route.odb FILLED_DB=$@ openroad -exit -no_init flow/fill.tcl)
 
 # Timing ECO on the routed database, with its extracted parasitics
 $(BUILD)/5_3_fill.spef: $(BUILD)/5_3_fill.odb
 	$(call RUN,5_3_extract,env EXTRACT_DB=$< EXTRACT_SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
 $(BUILD)/6_1_eco.key: $(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef FORCE
-	@$(STAMP) $@ -tool openroad $< flow/eco.tcl flow/extract.tcl flow/slack.tcl flow/modes.tcl $(SDC) $(OPEN)
+	@$(STAMP) $@ -tool openroad $< flow/eco.tcl flow/route_layers.tcl flow/extract.tcl flow/slack.tcl flow/modes.tcl $(SDC) $(OPEN)
 
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
 	$(call RUN,6_1_eco,openroad -exit -no_init flow/eco.tcl)

@@ -7,9 +7,14 @@ source flow/modes.tcl
 set_thread_count $::env(THREADS)
 source flow/slack.tcl
 
-# Signals on M2 to M7, the same for clocks. M8 and M9 carry only supplies.
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signals on M2 to M7 and clocks on M4 to M7, where the tree's wires were
+# estimated. M8 and M9 carry only supplies.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Every cell pin is reached on M2 and M3, and crowding them slowed the
+# detailed router (12,067 markers after its first pass with 0.25 on every
+# layer, 7,599 with these), so long wires are pushed to M4 and above
+source flow/route_layers.tcl
 global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scene_slack

@@ -1,5 +1,6 @@
 # Timing ECO on the routed and filled database: repair on its extracted
-# parasitics, then route again only the nets that the repair touched
+# parasitics, then route again the nets that the repair touched and those
+# that the main route left with markers
 
 source flow/open.tcl
 read_db $out/5_3_fill.odb
@@ -19,8 +20,8 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/route_layers.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0
@@ -40,6 +41,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Nets named in the main route's last markers lose their wires too, so
+# that the router starts them afresh on their guides
+set markers [open $out/5_2_route_drc.rpt]
+foreach line [split [read $markers] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [split [string trim $sources]] {
+    if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: marker net $name is not in the database"
+      }
+      dict set touched $name $net
+    }
+  }
+}
+close $markers
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -49,10 +70,19 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
+# Three passes, as the main route leaves markers that more passes fix
+# only slowly
 if {[dict size $touched]} {
-  detailed_route -output_drc $out/6_1_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $out/6_1_eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 3 -verbose 1
 }
-filler_placement "FILLER_ASAP7_75t_$primary_tag FILLERxp5_ASAP7_75t_$primary_tag"
+# Fill cells of every flavour in use, so that each gap gets the implant of
+# its neighbours
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$vt_tag($flavour) FILLERxp5_ASAP7_75t_$vt_tag($flavour)
+}
+filler_placement $fillers
 check_placement
 global_connect
 write_db $out/6_1_eco.odb

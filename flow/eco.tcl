@@ -25,7 +25,23 @@ source flow/route_layers.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0
+
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalised. Unlocked, legalisation moved enough neighbours that
+# 336 nets had to be routed again, for three repaired cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Every net on a new, resized or moved cell loses its wires
 set touched {}
@@ -70,11 +86,10 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Three passes, as the main route leaves markers that more passes fix
-# only slowly
+# At most six passes, as the last markers are fixed slowly
 if {[dict size $touched]} {
   detailed_route -output_drc $out/6_1_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 3 -verbose 1
+    -droute_end_iter 6 -verbose 1
 }
 # Fill cells of every flavour in use, so that each gap gets the implant of
 # its neighbours

@@ -20,7 +20,12 @@ write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v
 
+# Timed from the written SPEF: read in place, the extracted parasitics
+# left the clock nets bare (latency 215 to 355 ps against 310 to 379 ps at
+# sign-off)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+read_spef $out/6_final.spef
 report_scene_slack
 source flow/clock_report.tcl
 report_design_area

@@ -55,7 +55,7 @@ if kind == "cells":
     outline.dither_pattern = 1
     view.insert_layer(view.end_layers(), outline)
 else:
-    # Drawn metal only: M2 to M7 carry the signals, M8 and M9 the supplies
+    # Drawn metal only
     technology_file, layers_file = sys.argv[4:6]
     technology = db.Technology()
     technology.load(technology_file)
@@ -63,11 +63,19 @@ else:
     source.read(layout_file, technology.load_layout_options)
     view.show_layout(source, False)
     view.load_layer_props(layers_file)
-    metals = {20, 30, 40, 50, 60, 70, 80, 90, 235}
+
+    # M2 to M7 in solid colours. The M8 and M9 straps would cover the rest,
+    # so they stay hidden.
+    colours = {20: 0x4477aa, 30: 0xcc3311, 40: 0x228833, 50: 0xee7733, 60: 0xaa3377, 70: 0x33bbee}
     for properties in view.each_layer():
         index = properties.layer_index()
         info = source.get_info(index) if index >= 0 else None
-        properties.visible = info is not None and info.layer in metals and info.datatype == 0
+        shown = info is not None and info.layer in colours and info.datatype == 0
+        properties.visible = shown
+        if shown:
+            properties.fill_color = colours[info.layer]
+            properties.frame_color = colours[info.layer]
+            properties.dither_pattern = 0
     layout = source
 
 view.max_hier()

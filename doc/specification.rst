@@ -739,7 +739,7 @@ The SRAMs are 42 um tall and stand along the north and south edges, flipped so t
 
 The flow table takes 52% of the width rather than the 46% of the plan, because the block is smaller than the estimate while the SRAMs keep their size. Rate-update pins lie on the west edge and allowance pins on the east edge, both within the middle band. APB, clock, reset and scan pins lie on the north edge in the gap, inside the west 70% of the die, so a narrower outline keeps them in place.
 
-The supply grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and M8 and M9 straps, with the block's supply pins on M9. Signals route on M2 to M7.
+The supply grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and M8 and M9 straps, with the block's supply pins on M9. Signals route on M2 to M7, and clock nets on M4 to M7, the layers on which the tree's wires are estimated.
 
 Scan
 ----

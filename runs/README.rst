@@ -20,7 +20,17 @@ Records of the runs that decided something:
 * `placement.rst <placement.rst>`_: the first placement, worst paths, cell count and utilisation
 * `clock_tree.rst <clock_tree.rst>`_: balance of the gated tree and port
   budgets after the tree
-* `detailed_route.rst <detailed_route.rst>`_: the first detailed route
+* `detailed_route.rst <detailed_route.rst>`_: detailed route, why the
+  first one did not converge and the layer settings that fixed it
+* `signoff.rst <signoff.rst>`_: the ECO stage and the first whole
+  sign-off run, with its failing checks
+* `signoff.csv <signoff.csv>`_: the figures of that run (``--record``)
+
+The routed block (``make pictures``), signal metal only, with M2 blue,
+M3 red, M4 green, M5 orange, M6 purple and M7 cyan. The wide bands on M5
+to M7 are the supply straps:
+
+.. image:: routed.png
 
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 commit     stage       setup WNS   TNS      hold WNS    overflow  DRC      cell area
@@ -30,6 +40,10 @@ commit     stage       setup WNS   TNS      hold WNS    overflow  DRC      cell 
 45c77da    4_cts       +10.6       0        +14.5       --        --       3,887 um2, 54.1%
 45c77da    5_1_grt     +5.2        0        +7.6        0         --       3,912 um2, 54.2%
 (3)        5_2_route   --          --       --          --        133      after pass 6
+9782354    5_1_grt     +5.6        0        +10.2       0         --       clocks on M4-M7 (4)
+9782354    5_2_route   --          --       --          --        0        after pass 6 (4)
+fe0c617    6_1_eco     +0.8        0        -1.4        --        0        ECO input (5)
+fe0c617    signoff     -1.4        -1.4     +3.9        --        0        3,894.9 um2 (6)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -38,3 +52,9 @@ commit     stage       setup WNS   TNS      hold WNS    overflow  DRC      cell 
 (3) Commits 1d11d2d and 09f2274, on the database of 45c77da. The DRC
 column is the detailed router's marker count after its sixth pass; the
 route had not finished (``detailed_route.rst``).
+(4) Global-route layer settings of ``detailed_route.rst``; the database of
+45c77da's tree, six threads.
+(5) The routed and filled database timed on its own extraction before the
+ECO's repair; the ECO's route was clean after its pass 4.
+(6) ``signoff run`` on the final layout: setup at SS, hold the worst of
+SS, TT and FF (TT). ``signoff.rst`` has every corner.

@@ -2,37 +2,40 @@
 
 Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps the exact sum of the congestion-control rates of each of 512 tenants' flows, and on every reallocation it gives each tenant its demand up to its cap plus a weighted water-filling share of the capacity that the caps leave unused. It is one flat block on ASAP7 at 900 MHz, with twelve single-port SRAMs (fakeram), a rate-update port on the west edge, an allowance port on the east edge and APB4 on the north edge.
 
-![Placed block after the clock tree: SRAMs grey, registers dark blue, logic light blue, buffers orange, clock tree red](runs/placed.png)
+![Routed block, signal metal: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan; the wide bands are supply straps](runs/routed.png)
 
-**The block is not signed off.** The RTL is frozen, and the block has been built through the clock tree and global route, where it meets setup and hold with estimated parasitics. Detailed routing, the GDS and the whole sign-off run have not finished yet (see Open items).
+**The block is not signed off.** The RTL is frozen, and the block has been built to a routed GDS. The whole `signoff run` on it (runs/signoff.rst) ended in `SIGNOFF FAIL`: 25 checks passed, and four failed, each listed in `signoff/pending` (one setup endpoint 1.4 ps short, slew on a few high-fanout nets, clock-pin slew at 37 registers, and the static drop on VSS).
 
 ## Targets and results
 
-Each figure names the run that gave it. The function figures come from `signoff run --only design,bench,coverage,mutants` on the frozen RTL (commit c330bcc, bench of commit fba6a6d), the layout figures from the flow at commit 45c77da, and the own checks from `make checks` on those databases. `runs/README.rst` holds the table of layout runs.
+Each figure names the run that gave it. The function figures come from `signoff run --only design,bench,coverage,mutants` on the frozen RTL (commit c330bcc, bench of commit fba6a6d). The layout figures come from the whole `signoff run` on the final layout of the flow at commit fe0c617 (`runs/signoff.rst`, `runs/signoff.csv`), and the own checks from `make checks CHECKS_DB=build/flow/6_final.odb` on that layout. `runs/README.rst` holds the table of layout runs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained update rate | at most 200 cycles per 100 updates | 200 | `signoff --only bench`, `+test=workload` |
 | Longest reallocation | at most 2,600 cycles | 2,144 | same |
 | One-bank stream in the first pass | stated in the specification (at most 300) | 263.2 | `+test=coalesce` |
-| Bench runs | all pass | 12 of 12 | `signoff --only design,bench` |
-| Line and branch coverage | at least 90% | 98.7% and 98.1% | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` |
-| Cell count | planned about 22,000 (see below) | 21,824 with 12 SRAMs | `make synth` |
+| Bench runs | all pass | 12 of 12, and on both netlists | `signoff run` (bench, gatesim) |
+| Line and branch coverage | at least 90% | 98.7% and 98.1% | `signoff run` (coverage) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run` (mutants) |
+| Cell count | planned about 22,000 (see below) | 21,812 synthesised with 12 SRAMs, 27,090 standard cells in the final layout | `signoff run` (size, placement) |
 | Starting utilisation | 51% | 50.84% | `make check-utilisation` |
-| Outline | 1.5:1, wide east-west | 184.5 x 124.2 um die, core 180.1 x 119.9 um | `make floorplan` |
-| Setup, `func`, slow corner | 0 ps or better | +5.2 ps (global route, estimated parasitics) | `make route` (global-route stage) |
-| Setup, `shift`, slow corner | 0 ps or better | +1,100 ps (global route) | `make route` (global-route stage) |
-| Hold, fast corner, both modes | 0 ps or better | +7.6 ps (global route) | `make route` (global-route stage) |
-| Clock skew, SRAM pins included | at most 56 ps (5%) | 88.3 ps slow, 82.3 ps fast (missed) | `make check-clock-tree`, global route |
-| Clock insertion delay | at most 333 ps (30%) | 427.1 ps slow (missed) | same |
-| SLVT share | at most 28% of cells | 0.06% (placed) | `make check-slvt` |
-| Idle power | at most 15% of full load | 3.05% (0.142 mW against 4.670 mW, placed, typical corner, estimated parasitics) | `make check-idle-power` |
+| Outline | 1.5:1, wide east-west | 184.5 x 124.2 um die, core 180.1 x 119.9 um | `signoff run` (placement) |
+| Setup, `func` | 0 ps or better at SS | -1.4 ps at SS (one endpoint, missed), +261.1 ps at TT, +364.5 ps at FF | `signoff run` (slack) |
+| Setup, `shift` | 0 ps or better | +6,057 ps at SS | same |
+| Hold, both modes | 0 ps or better at SS and FF | +7.0 ps at SS, +3.9 ps at TT, +5.3 ps at FF | same |
+| Slew, capacitance | Liberty's and the SDC's limits | slew over 320 ps at 107 pins (SS) by up to 37 ps (missed); capacitance met | `signoff run` (electrical) |
+| Clock-pin slew | at most 60 ps at TT | 76.0 ps at 37 of 3,872 pins (missed) | `signoff run` (clocks) |
+| Port-register skew | within 5% of the period | 10.4 ps on `clk` | same |
+| Clock skew, SRAM pins included | at most 56 ps (5%) | 69.2 ps slow (missed), 47.7 ps fast | `make check-clock-tree` |
+| Clock insertion delay | at most 333 ps (30%) | 379.0 ps slow (missed), 229.0 ps fast | same |
+| SLVT share | at most 28% of cells | 1.19% | `make check-slvt` |
+| Idle power | at most 15% of full load | 7.41% (0.521 mW against 7.030 mW, typical corner, extracted parasitics) | `make check-idle-power` |
 | Four-state reset | no control output unknown | pass | `make check-reset-x` |
 | Scan shift | every chain shifts | 8 chains, 3,865 flops, pass | `make check-scan-shift` |
-| Static IR drop | 2.5% per rail | not yet measured | |
-| DRC, LVS, antennas | clean | not yet measured; the detailed router was at 119 markers after its seventh pass | `make route`, `runs/detailed_route.rst` |
-| Whole `signoff run` | SIGNOFF PASS | not yet run | |
+| Static IR drop | 2.5% per rail | VDD 1.66%, VSS 3.47% (missed), 35.3 mW workload power | `signoff run` (power, ir) |
+| Routing, DRC, LVS, antennas | clean | clean (ASAP7 has no antenna rules) | `signoff run` (routing, drc, lvs, antenna) |
+| Whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir | `runs/signoff.rst` |
 
 The plan estimated 48,000 cells. The first synthesis gave 17,140 cells with a 16-entry coalescing file and 21,824 with 32, the largest accepted size, so `COAL_ENTRIES` is 32 and the planned size is corrected to about 22,000 cells. Nothing was added to reach the estimate.
 
@@ -44,9 +47,10 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 
 ## Open items
 
-* Detailed routing had not converged when this state was recorded: 12,067 markers after the initial pass, 119 after the seventh, with 11 to 17 minutes a pass (`runs/detailed_route.rst`). Fill, extraction, the timing ECO, the GDS and the whole sign-off run in both modes follow it in `make signoff`, and none of them has run yet, so `signoff/pending` lists no sign-off check yet.
-* The clock tree misses the block's own skew and insertion-delay targets (`signoff/pending`). The worst clock slew, 183 ps at the slow corner, is at the input of the buffer that feeds a flow-table SRAM's clock pin, which also sets the latest sink.
+* Four sign-off checks fail on the first routed layout (`runs/signoff.rst`, `signoff/pending`). One setup endpoint in the coalescing file's merge misses by 1.4 ps at SS. 107 pins on a few high-fanout nets, the scan enable among them, are up to 37 ps over the 320 ps slew limit, because global route repaired them on estimated wires. 37 register clock pins have up to 76 ps of slew at TT, against 60. VSS drops 3.47% at the south-west SRAMs, against 2.5%, where the grid is farthest from the VSS bumps.
+* The clock tree misses the block's own skew and insertion-delay targets at the slow corner (`signoff/pending`). The worst clock slew, 132.9 ps at the slow corner in both modes, is at the input of the buffer that feeds a flow-table SRAM's clock pin.
 * The clock-tree checks have no planted fault yet, because they pass only on a database whose tree meets its targets.
+* The ECO stage's route walks the whole block on every pass (about 11 minutes a pass on eight threads), however few nets it routes again.
 * The second place of the merge queue was never filled by any test. No stimulus reached it, and it has not been proved unreachable, so three mutants there and lines of `tra_upd_pipe.v` and `tra_sum_banks.v` stay uncovered.
 * Mutant survivors that no test catches, each explained in the bench's record: a start delayed a cycle by a parameter read, `apb_prdata` between transfers (undefined by APB4), and three that reload registers with the value they already hold.
 * The stale-demand guard after an abort rests on the sweep's fence (8 cycles) being longer than the sum banks' latency (3 cycles); the sweep does not compare the returned tenant.
@@ -76,8 +80,8 @@ It runs `signoff run signoff/hosta_tra.toml --only lock,design,bench,coverage,mu
 |---|---|
 | `make synth`, `floorplan`, `global`, `place` | synthesis, floorplan with scan flops and grid, global placement with scan chains, placement with timing repair |
 | `make cts`, `route`, `gds` | clock tree with its repair; global and detailed route; fill, extraction, ECO, final database and GDS |
-| `make checks` | the project's own checks (utilisation, SLVT share, idle power, four-state reset, scan shift, clock tree) |
-| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff run` and the own checks |
+| `make checks` | the project's own checks (utilisation, SLVT share, idle power, four-state reset, scan shift, clock tree, clock slew) |
+| `make signoff` | everything from a clean checkout to GDS (about three hours on eight cores, most of it in detailed route and the ECO's route), then the whole `signoff run` and the own checks |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes, not their dates.

@@ -38,7 +38,7 @@
       "+test=updates",
       "+test=coalesce",
       "+test=sweep",
-      "+test=snapshot",
+      "+test=snapshot,merge_tail",
       "+test=apb",
       "+test=abort",
       "+test=backpressure",

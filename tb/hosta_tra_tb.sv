@@ -121,6 +121,8 @@ module hosta_tra_tb;
 
   initial begin : main
     string test;
+    string names [$];
+    int    first;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -128,7 +130,15 @@ module hosta_tra_tb;
     void'($urandom(seed));
     $display("hosta_tra_tb: test %s, seed %0d, clk period %0.3f ns", test, seed, clk_period);
 
-    case (test)
+    // A run may chain several tests, separated by commas
+    first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+
+    case (names[0])
       "workload":     watchdog_us = 300;
       "replay":       watchdog_us = 2000;
       default:        watchdog_us = 400;
@@ -137,21 +147,23 @@ module hosta_tra_tb;
     runs = new;
     runs.power_on();
 
-    case (test)
-      "workload":     runs.test_workload();
-      "updates":      runs.test_updates();
-      "coalesce":     runs.test_coalesce();
-      "sweep":        runs.test_sweep();
-      "snapshot":     runs.test_snapshot();
-      "apb":          runs.test_apb();
-      "abort":        runs.test_abort();
-      "backpressure": runs.test_backpressure();
-      "reset_core":   runs.test_reset_core();
-      "reset_apb":    runs.test_reset_apb();
-      "reset_both":   runs.test_reset_both();
-      "replay":       runs.test_replay();
-      default:        fail($sformatf("no test is named %s", test));
-    endcase
+    foreach (names[i])
+      case (names[i])
+        "workload":     runs.test_workload();
+        "updates":      runs.test_updates();
+        "coalesce":     runs.test_coalesce();
+        "sweep":        runs.test_sweep();
+        "snapshot":     runs.test_snapshot();
+        "apb":          runs.test_apb();
+        "abort":        runs.test_abort();
+        "backpressure": runs.test_backpressure();
+        "reset_core":   runs.test_reset_core();
+        "reset_apb":    runs.test_reset_apb();
+        "reset_both":   runs.test_reset_both();
+        "replay":       runs.test_replay();
+        "merge_tail":   runs.test_merge_tail();
+        default:        fail($sformatf("no test is named %s", names[i]));
+      endcase
 
     finish_run();
   end

@@ -1809,3 +1809,122 @@
     end
     fail($sformatf("%s: no END within %0d lines", name, 131072));
   endtask
+
+  //--------------------------------------------------------------------------
+  // merge_tail: the second place of the merge queue
+
+  // In the first pass, with the file full of even tenants, engine 0 frees one entry every
+  // three edges and each new tenant waits at the head for it. A change of the tenant that
+  // engine 0 picks at that free keeps its entry valid at D3, so no entry is freed for six
+  // edges, and the update taken two cycles after the next new tenant is pushed behind it.
+  // Entries are refilled and drained in index order, so the entry picked holds the tenant
+  // installed 31 new tenants before the last one. With the first install taken at r - 6,
+  // pass 1 reads tenant 295 at the one edge where that update waits in the second place.
+  localparam int TAIL_FILL = 150;
+  localparam int TAIL_JOIN_BACK = 31;
+  localparam int TAIL_FIRST_TAKE = -6;
+  localparam int TAIL_JOIN_TAKE = 379;
+  localparam int TAIL_TENANT = 295;
+
+  task automatic offer_stream_from_setup(logic [39:0] words [$], int offset, output longint setup);
+    @(posedge apb_psel);
+    setup = cycle;
+    offer_at(words[0], setup + pass1_lead + offset);
+    for (int i = 1; i < words.size(); i++)
+      queue_update(words[i]);
+  endtask
+
+  // TENANT_SUM read raised while the last update of the stream is still in the merge queue
+  task automatic read_behind_stream(int count);
+    logic [31:0] value;
+    while (take_cycles.size() < count)
+      @(negedge clk);
+    read_register(ADDR_TENANT_SUM, value);
+    check_sum_read(TAIL_TENANT, longint'(value), apb_began, apb_ended, "sum read with the merge queue full");
+
+    // The read waits for the end of pass 1, hundreds of edges after the update, so it holds it.
+    if (longint'(value) != tenant_sum[TAIL_TENANT])
+      fail($sformatf("sum read with the merge queue full: TENANT_SUM of tenant %0d reads %0d, expected %0d",
+                     TAIL_TENANT, value, tenant_sum[TAIL_TENANT]));
+  endtask
+
+  task automatic test_merge_tail();
+    logic [39:0] words [$];
+    int          flows [$];
+    int          rates [$];
+    int          placed [$];
+    longint      setup;
+    longint      r;
+    int          join_flow;
+    int          expected;
+    bit          done [$];
+
+    for (int t = 256; t < TENANTS; t += 2)
+      set_param(t, 24'hFF_FFFF, 0);
+    set_param(TAIL_TENANT, 24'hFF_FFFF, 0);
+    select_tenant(TAIL_TENANT);
+    place_around_pass1('{}, '{}, r, placed);
+
+    repeat (8)
+      if (done.size() == 0) begin
+        // New even tenants, the change, the tenant that waits, and the update behind it.
+        // Flows are held as used while the words are built, and planned as they are queued.
+        words.delete();
+        flows.delete();
+        rates.delete();
+        for (int i = 0; i <= TAIL_FILL; i++) begin
+          flows.push_back(unused_flow());
+          rates.push_back(1 + random_below(1000));
+          plan_valid[flows[i]] = 1'b1;
+          words.push_back(update_word(OP_INSTALL, flows[i], 256 + 2 * (i % 128), rates[i]));
+        end
+        join_flow = TAIL_FILL - 1 - TAIL_JOIN_BACK;
+        words.insert(TAIL_FILL, update_word(OP_UPDATE, flows[join_flow], 256 + 2 * (join_flow % 128), rates[join_flow] + 1));
+        flows.push_back(unused_flow());
+        words.push_back(update_word(OP_INSTALL, flows[TAIL_FILL + 1], TAIL_TENANT, 1 + random_below(RATE_MAX)));
+        foreach (flows[i])
+          plan_valid[flows[i]] = 1'b0;
+
+        expected = streams_done + 1;
+        quiesce(16);
+        record_takes = 1'b1;
+        take_cycles.delete();
+        fork
+          start_reallocation();
+          offer_stream_from_setup(words, TAIL_FIRST_TAKE, setup);
+          read_behind_stream(words.size());
+        join
+        wait_updates_taken();
+        wait_streams(expected);
+        quiesce(16);
+        record_takes = 1'b0;
+        measure_pass1(setup, r);
+        placed.delete();
+        foreach (take_cycles[i])
+          placed.push_back(int'(take_cycles[i] - r));
+
+        if (placed.size() != words.size())
+          fail($sformatf("merge tail: %0d takes for %0d updates", placed.size(), words.size()));
+        else if (placed[0] == TAIL_FIRST_TAKE) begin
+          done.push_back(1'b1);
+
+          // change, waiting tenant and the update behind it, as planned
+          if (placed[TAIL_FILL] != TAIL_JOIN_TAKE || placed[TAIL_FILL + 1] != TAIL_JOIN_TAKE + 3
+              || placed[TAIL_FILL + 2] != TAIL_JOIN_TAKE + 5)
+            fail($sformatf("merge tail: last three updates taken at r+%0d, r+%0d and r+%0d, planned r+%0d, r+%0d and r+%0d",
+                           placed[TAIL_FILL], placed[TAIL_FILL + 1], placed[TAIL_FILL + 2],
+                           TAIL_JOIN_TAKE, TAIL_JOIN_TAKE + 3, TAIL_JOIN_TAKE + 5));
+
+          // The snapshot edge is three edges after the last take, so the demand holds it.
+          if (longint'(finished_word[TAIL_TENANT][23:0]) != tenant_sum[TAIL_TENANT])
+            fail($sformatf("merge tail: tenant %0d has allowance %0d, expected its whole sum %0d",
+                           TAIL_TENANT, finished_word[TAIL_TENANT][23:0], tenant_sum[TAIL_TENANT]));
+          check_demand(TAIL_TENANT, "merge tail");
+        end
+      end
+    if (done.size() == 0)
+      fail($sformatf("merge tail: the first install could not be taken at r%0d in 8 reallocations", TAIL_FIRST_TAKE));
+
+    check_sums('{TAIL_TENANT, 256, 258, 294, 300, 492, 510}, "after the merge tail");
+    realloc_quiet("after the merge tail");
+  endtask

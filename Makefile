@@ -175,7 +175,8 @@ pictures: $(BUILD)/4_cts.odb $(BUILD)/6_final.gds
 
 # The whole sign-off run on the final layout, both modes and every
 # corner, then the project's own checks. Each runs whatever the other
-# gives, and the target fails if either does. Without the checks' make
+# gives, every check runs even after one fails (make -k), and the target
+# fails if any does. Without the checks' make
 # file they have not run, which fails too.
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
@@ -184,7 +185,7 @@ endif
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/$(BLOCK).toml -j 8 --out build/signoff/full || status=1; \
-	if [ -f scripts/checks.mk ]; then $(MAKE) checks CHECKS_DB=$(BUILD)/6_final.odb || status=1; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) -k checks CHECKS_DB=$(BUILD)/6_final.odb || status=1; \
 	else echo "project checks: scripts/checks.mk is missing, so they did not run"; status=1; fi; \
 	exit $$status
 

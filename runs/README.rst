@@ -44,6 +44,7 @@ commit     stage       setup WNS   TNS      hold WNS    overflow  DRC      cell 
 9782354    5_2_route   --          --       --          --        0        after pass 6 (4)
 fe0c617    6_1_eco     +0.8        0        -1.4        --        0        ECO input (5)
 fe0c617    signoff     -1.4        -1.4     +3.9        --        0        3,894.9 um2 (6)
+ffc67ef    signoff     -1.4        -1.4     +3.9        --        0        clean clone (7)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -58,3 +59,5 @@ route had not finished (``detailed_route.rst``).
 ECO's repair; the ECO's route was clean after its pass 4.
 (6) ``signoff run`` on the final layout: setup at SS, hold the worst of
 SS, TT and FF (TT). ``signoff.rst`` has every corner.
+(7) ``make signoff`` on a fresh clone with an empty build folder, to GDS
+and through the whole sign-off run; every figure repeated row (6).

@@ -97,6 +97,21 @@ clock-tree check failed at the slow corner (skew 69.2 ps against 56 ps,
 insertion 309.8 to 379.0 ps against 333 ps) and passed at the fast one
 (skew 47.7 ps, insertion 181.3 to 229.0 ps).
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` ran on a fresh clone of commit ffc67ef with an empty
+build folder. It rebuilt the layout to GDS in 2 h 53 min (detailed route
+106 min and the ECO 37 min, with a second flow run on the same machine),
+and every stage repeated the first build: 7,599 markers after the first
+detailed-route pass and none after the sixth, 109 nets routed again by the
+ECO, and the same figures from the whole sign-off run. With the pending
+rows of ``signoff/pending`` in place its verdict was ``SIGNOFF OPEN``.
+The own checks gave the figures above, but make stopped after the
+clock-tree check failed, so the clock-slew check was run by hand on the
+same database (it passed). The ``signoff`` target now runs the checks
+with ``make -k`` (commit 4fa5392).
+
 Not checked
 -----------
 

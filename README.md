@@ -4,11 +4,11 @@ Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps th
 
 ![Routed block, signal metal: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan; the wide bands are supply straps](runs/routed.png)
 
-**The block is not signed off.** The RTL is frozen, and the block has been built to a routed GDS. The whole `signoff run` on it (runs/signoff.rst) ended in `SIGNOFF FAIL`: 25 checks passed, and four failed, each listed in `signoff/pending` (one setup endpoint 1.4 ps short, slew on a few high-fanout nets, clock-pin slew at 37 registers, and the static drop on VSS).
+**The block is not signed off.** The RTL is frozen, and the block has been built to a routed GDS. The whole `signoff run` on it (runs/signoff.rst) ended in `SIGNOFF OPEN`: 25 checks passed, and four failed, each listed in `signoff/pending` (one setup endpoint 1.4 ps short, slew on a few high-fanout nets, clock-pin slew at 37 registers, and the static drop on VSS).
 
 ## Targets and results
 
-Each figure names the run that gave it. The function figures come from `signoff run --only design,bench,coverage,mutants` on the frozen RTL (commit c330bcc, bench of commit fba6a6d). The layout figures come from the whole `signoff run` on the final layout of the flow at commit fe0c617 (`runs/signoff.rst`, `runs/signoff.csv`), and the own checks from `make checks CHECKS_DB=build/flow/6_final.odb` on that layout. `runs/README.rst` holds the table of layout runs.
+Each figure names the run that gave it. The function figures come from `signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL (commit c330bcc) with the bench of commit 71fb1cc. The layout figures come from the whole `signoff run` on the final layout of the flow at commit fe0c617 (`runs/signoff.rst`, `runs/signoff.csv`), and the own checks from `make checks CHECKS_DB=build/flow/6_final.odb` on that layout. `make signoff` on a clean clone of commit ffc67ef rebuilt the same layout and gave the same figures. `runs/README.rst` holds the table of layout runs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -16,8 +16,8 @@ Each figure names the run that gave it. The function figures come from `signoff 
 | Longest reallocation | at most 2,600 cycles | 2,144 | same |
 | One-bank stream in the first pass | stated in the specification (at most 300) | 263.2 | `+test=coalesce` |
 | Bench runs | all pass | 12 of 12, and on both netlists | `signoff run` (bench, gatesim) |
-| Line and branch coverage | at least 90% | 98.7% and 98.1% | `signoff run` (coverage) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run` (mutants) |
+| Line and branch coverage | at least 90% | 99.5% and 98.8% | `signoff run` (coverage) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run` (mutants) |
 | Cell count | planned about 22,000 (see below) | 21,812 synthesised with 12 SRAMs, 27,090 standard cells in the final layout | `signoff run` (size, placement) |
 | Starting utilisation | 51% | 50.84% | `make check-utilisation` |
 | Outline | 1.5:1, wide east-west | 184.5 x 124.2 um die, core 180.1 x 119.9 um | `signoff run` (placement) |
@@ -35,7 +35,7 @@ Each figure names the run that gave it. The function figures come from `signoff 
 | Scan shift | every chain shifts | 8 chains, 3,865 flops, pass | `make check-scan-shift` |
 | Static IR drop | 2.5% per rail | VDD 1.66%, VSS 3.47% (missed), 35.3 mW workload power | `signoff run` (power, ir) |
 | Routing, DRC, LVS, antennas | clean | clean (ASAP7 has no antenna rules) | `signoff run` (routing, drc, lvs, antenna) |
-| Whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir | `runs/signoff.rst` |
+| Whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks, ir fail and are listed as pending | `runs/signoff.rst` |
 
 The plan estimated 48,000 cells. The first synthesis gave 17,140 cells with a 16-entry coalescing file and 21,824 with 32, the largest accepted size, so `COAL_ENTRIES` is 32 and the planned size is corrected to about 22,000 cells. Nothing was added to reach the estimate.
 
@@ -51,8 +51,8 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 * The clock tree misses the block's own skew and insertion-delay targets at the slow corner (`signoff/pending`). The worst clock slew, 132.9 ps at the slow corner in both modes, is at the input of the buffer that feeds a flow-table SRAM's clock pin.
 * The clock-tree checks have no planted fault yet, because they pass only on a database whose tree meets its targets.
 * The ECO stage's route walks the whole block on every pass (about 11 minutes a pass on eight threads), however few nets it routes again.
-* The second place of the merge queue was never filled by any test. No stimulus reached it, and it has not been proved unreachable, so three mutants there and lines of `tra_upd_pipe.v` and `tra_sum_banks.v` stay uncovered.
-* Mutant survivors that no test catches, each explained in the bench's record: a start delayed a cycle by a parameter read, `apb_prdata` between transfers (undefined by APB4), and three that reload registers with the value they already hold.
+* The second place of the merge queue is filled only by `+test=merge_tail`, during the first pass, where the snapshot reads it. No test has a `TENANT_SUM` read taken while it is full. The SymbiYosys harness in `tests/formal/` asks whether that can happen, and neither its proof nor its cover finished, so the question is open. The mutant that drops the second place from the sum banks' busy term (27) survives.
+* Mutant survivors that no test catches: a start held a cycle by a parameter read (15, where the specification gives no exact start cycle), the second place in the sum banks' busy term (27, above), `apb_prdata` between transfers (91, undefined by APB4), and two that reload registers with the value they already hold (108, 109).
 * The stale-demand guard after an abort rests on the sweep's fence (8 cycles) being longer than the sum banks' latency (3 cycles); the sweep does not compare the returned tenant.
 * The outline is still computed from each synthesis, and is to be fixed in `flow/hosta_tra/floorplan.tcl` before the narrow outline is derived from it.
 

@@ -25,6 +25,8 @@ Records of the runs that decided something:
 * `signoff.rst <signoff.rst>`_: the ECO stage and the first whole
   sign-off run, with its failing checks
 * `signoff.csv <signoff.csv>`_: the figures of that run (``--record``)
+* `closure_trial.rst <closure_trial.rst>`_: a build with a fix for each
+  sign-off failure, whose ECO route did not converge
 
 The routed block (``make pictures``), signal metal only, with M2 blue,
 M3 red, M4 green, M5 orange, M6 purple and M7 cyan. The wide bands on M5
@@ -45,6 +47,8 @@ commit     stage       setup WNS   TNS      hold WNS    overflow  DRC      cell 
 fe0c617    6_1_eco     +0.8        0        -1.4        --        0        ECO input (5)
 fe0c617    signoff     -1.4        -1.4     +3.9        --        0        3,894.9 um2 (6)
 ffc67ef    signoff     -1.4        -1.4     +3.9        --        0        clean clone (7)
+(8)        5_1_grt     +7.6        0        +7.6        0         --       closure trial
+(8)        6_1_eco     -5.4        -10.8    --          --        1,618    stopped
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -61,3 +65,6 @@ ECO's repair; the ECO's route was clean after its pass 4.
 SS, TT and FF (TT). ``signoff.rst`` has every corner.
 (7) ``make signoff`` on a fresh clone with an empty build folder, to GDS
 and through the whole sign-off run; every figure repeated row (6).
+(8) The build of ``closure_trial.rst``: commit 17b284b with changes that
+are not in the flow. The ECO row gives its input timing and the markers after the
+third pass of its second route.

@@ -48,6 +48,7 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 ## Open items
 
 * Four sign-off checks fail on the first routed layout (`runs/signoff.rst`, `signoff/pending`). One setup endpoint in the coalescing file's merge misses by 1.4 ps at SS. 107 pins on a few high-fanout nets, the scan enable among them, are up to 37 ps over the 320 ps slew limit, because global route repaired them on estimated wires. 37 register clock pins have up to 76 ps of slew at TT, against 60. VSS drops 3.47% at the south-west SRAMs, against 2.5%, where the grid is farthest from the VSS bumps.
+* A build with a fix for each of the four failures (denser M8 and M9 straps, which an OpenROAD drop estimate put at 1.40% on VSS, larger clock buffers at the end of the tree's delay chains, slew and setup margins) routed clean but its ECO route did not converge, so none of the fixes is in the flow yet (`runs/closure_trial.rst`).
 * The clock tree misses the block's own skew and insertion-delay targets at the slow corner (`signoff/pending`). The worst clock slew, 132.9 ps at the slow corner in both modes, is at the input of the buffer that feeds a flow-table SRAM's clock pin.
 * The clock-tree checks have no planted fault yet, because they pass only on a database whose tree meets its targets.
 * The ECO stage's route walks the whole block on every pass (about 11 minutes a pass on eight threads), however few nets it routes again.

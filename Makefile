@@ -17,9 +17,9 @@ export TMPDIR := /tmp
 # block's own fixed count, so that it repeats exactly.
 export THREADS ?= 8
 
-# Global and detailed route take six, which leaves room for a second
-# openroad run beside them
-ROUTE_THREADS ?= 6
+# Global and detailed route take ten, which leaves room for the bench
+# and one small openroad run beside them
+ROUTE_THREADS ?= 10
 
 # Python with the klayout module, for the GDS and the pictures
 PYTHON_EXE ?= python3

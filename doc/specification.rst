@@ -719,7 +719,7 @@ Both counts are far below the estimate, so the file takes the largest accepted s
 Floorplan
 ---------
 
-The core area is the scan-inserted netlist's cell area plus the twelve SRAMs (7,724.6 um2) over 0.51. The first floorplan of the 32-entry netlist had 3,254.6 um2 of cells after scan flop substitution, so the core is 21,596 um2, 180.1 um wide and 119.9 um tall (1.5 to 1), with a 2.16 um margin to the die edge.
+The base outline is fixed at RTL freeze as numbers in ``flow/hosta_tra/floorplan.tcl``: a core of 180.144 x 119.88 um (417 M5 track pitches of 0.432 um by 444 rows) inside a die of 184.464 x 124.2 um (22,911 um2), with a 2.16 um margin on every side. The core was sized from the first floorplan of the 32-entry netlist, whose scan flop substitution left 3,254.6 um2 of cells, plus the twelve SRAMs (7,724.6 um2), over 0.51 at 1.5 to 1. The floorplan no longer depends on the synthesis result, so a later stage is always judged on the same outline.
 
 The SRAMs are 42 um tall and stand along the north and south edges, flipped so that their pins face the middle band of about 31 um, which carries the west-to-east data flow.
 
@@ -739,7 +739,30 @@ The SRAMs are 42 um tall and stand along the north and south edges, flipped so t
 
 The flow table takes 52% of the width rather than the 46% of the plan, because the block is smaller than the estimate while the SRAMs keep their size. Rate-update pins lie on the west edge and allowance pins on the east edge, both within the middle band. APB, clock, reset and scan pins lie on the north edge in the gap, inside the west 70% of the die, so a narrower outline keeps them in place.
 
-The supply grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and M8 and M9 straps, with the block's supply pins on M9. Signals route on M2 to M7, and clock nets on M4 to M7, the layers on which the tree's wires are estimated.
+The supply grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 21.6 um, and M8 and M9 straps 1.6 um wide at 7.2 um, with the block's supply pins on M9. Signals route on M2 to M7, and clock nets on M4 to M7, the layers on which the tree's wires are estimated. M8 and M9 carry no signals, so their straps are as dense as the deck's spacing allows without crowding the vias; at 21.6 um the VSS drop reached 3.47% at the south-west flow-table SRAM (``runs/ir.rst``).
+
+Supply sources
+~~~~~~~~~~~~~~
+
+The chip's bump plan is not yet fixed, so the static IR analysis assumes a regular flip-chip array over the block. Each rail has 16 um pads on a grid of 43.2 um in x (twice the M7 and M9 strap pitch of the first grid) and 50 um in y. The VSS array is offset from the VDD array by 18 um in x and 25 um in y, so that the two rails' pads alternate and each M9 strap of one rail passes under pads of that rail. Each bump is modelled as three points along the M9 strap under its pad, 6 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns (x, um)
+     - Rows (y of the pad centre, um)
+     - Bumps
+   * - VDD
+     - 31.36, 74.56, 117.76, 160.96
+     - 12, 62, 112
+     - 12
+   * - VSS
+     - 49.36, 92.56, 135.76, 178.96
+     - 37, 87
+     - 8
+
+VSS has fewer bumps than VDD because the 25 um offset puts its third row at 137 um, beyond the 124.2 um die. They change only with the chip's supply plan, never to meet the drop limit. ``doc/integration.rst`` states them for the chip's owner.
 
 Scan
 ----

@@ -23,6 +23,18 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/route_layers.tcl
 global_route -start_incremental
+
+# Slew and capacitance on the extracted wires, in the shift mode, which
+# holds nothing constant. Earlier stages repair them with a margin, so this
+# finds only a few.
+sta::set_cmd_scene shift_slow
+repair_design
+sta::set_cmd_scene func_slow
+
+# The new buffers' nets are routed before setup repair, which otherwise
+# stops on their stale routes (RSZ-0074)
+global_route -end_incremental
+global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0
 
@@ -86,10 +98,37 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# At most six passes, as the last markers are fixed slowly
+# At most eight passes, as the last markers are fixed slowly. The router
+# can stop with DRT-1231 (a pin without an access point) on a net that
+# the repair left alone. The nets of the pins that it names in this
+# stage's log then lose their wires too, and the route runs again.
+proc route_eco {} {
+  detailed_route -output_drc $::out/6_1_eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 8 -verbose 1
+}
 if {[dict size $touched]} {
-  detailed_route -output_drc $out/6_1_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 6 -verbose 1
+  set attempt 0
+  while {[catch route_eco message]} {
+    if {![string match *DRT-1231* $message] || [incr attempt] > 2} {
+      error $message
+    }
+    set log [open $out/logs/6_1_eco.log]
+    set text [read $log]
+    close $log
+    set cleared 0
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+      puts "eco: $name has no access point, net [$net getName] routed again"
+    }
+    if {!$cleared} {
+      error "eco: DRT-1231, and no named net had wires left"
+    }
+  }
 }
 # Fill cells of every flavour in use, so that each gap gets the implant of
 # its neighbours

@@ -22,9 +22,23 @@ report_scene_slack
 # Repairs on routed estimates, each followed by an incremental route of
 # the nets that they touched
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 0
+
+# Extracted wires gave up to 12% more slew than these estimates (107 pins
+# over 320 ps at SS on the first routed layout), so slew and capacitance
+# are repaired with a margin. The shift mode holds nothing constant, so
+# its repair reaches the scan enable too.
+sta::set_cmd_scene shift_slow
+repair_design -slew_margin 20 -cap_margin 10
+sta::set_cmd_scene func_slow
+
+# Detailed route's parasitics cost the worst path 13 ps against these
+# estimates, so setup keeps 20 ps in hand
+repair_timing -setup -setup_margin 20 -repair_tns 100
+
+# Extracted wires took up to 12 ps of hold slack from these estimates, so
+# hold is repaired here with 20 ps in hand and the ECO after detailed
+# route finds little to add
+repair_timing -hold -hold_margin 20 -setup_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
 check_placement

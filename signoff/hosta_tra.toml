@@ -1,4 +1,4 @@
-include = "signoff/hosta_tra.limits.toml"
+include = ["signoff/hosta_tra.limits.toml", "signoff/outline_$outline.limits.toml"]
 name = "hosta_tra-$outline"
 design = "design.json"
 

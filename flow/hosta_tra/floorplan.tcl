@@ -3,25 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Core at 51% of the scan netlist's cells and macros, 1.5 to 1 wide. The
-# height is a whole number of rows and the width a multiple of 0.432 um
-# (sites and M5 tracks).
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {($cell_area + $macro_area) / 0.51}]
-set core_height [expr {0.27 * ceil(sqrt($core_area / 1.5) / 0.27)}]
-set core_width [expr {0.432 * ceil(1.5 * $core_height / 0.432)}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+# Base outline: the core of the first routed layout, 51% of the scan
+# netlist's cells (3,254.6 um2) and macros (7,724.6 um2) at 1.5 to 1. The
+# height is 444 rows and the width 417 times 0.432 um (sites and M5
+# tracks).
+set core_width 180.144
+set core_height 119.880
 
 set margin 2.16
 set x0 $margin

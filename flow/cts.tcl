@@ -271,14 +271,14 @@ dict for {clock pins} $leaf_pins {
     [lindex $latencies 0] [lindex $latencies end] $target($clock)]
 }
 
-# Each macro gets a BUFx12f beside the driver of a net of its root gate's
-# tree (never one behind a leaf gate, nor a delay chain), which drives the
-# wire to the clock pin. A BUFx4 beside the pin, at the end of a long
-# input wire, gave 133 ps of slew there at SS. The net is the one that
-# brings the macro's latency nearest to the registers' mean, by an
-# estimate of 25 ps for the buffer and 0.4 ps a micron of wire, which is
-# then corrected once by the measured latency.
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# Each macro hangs on the nearest net of its root gate's tree (never one
+# behind a leaf gate, nor a delay chain) that arrives early enough, through
+# a branch of BUFx12f repeaters at most 30 um apart: along the middle band
+# to the channel beside the clock pin, then down the channel. The first
+# long branches, driven by one buffer, read 50 ps faster at global route
+# than in the placement estimate. BUFx4 delay buffers ahead of the branch
+# then meet the registers' mean.
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach root [lsort -unique [dict values $macro_clocks]] {
   set candidates($root) {}
   foreach net [tree_nets [$block findNet $root]] {
@@ -290,122 +290,115 @@ foreach root [lsort -unique [dict values $macro_clocks]] {
   }
 }
 
-proc best_candidate {candidates x y bias} {
-  global dbu target
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net found source_x source_y arrival
-    set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
-    set estimate [expr {$arrival + 25.0 + 0.4 * $distance + $bias}]
-    set cost [expr {abs($estimate - $target(clk)) + 0.1 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $source_x $source_y $estimate $distance]
-    }
-  }
-  return $best
-}
-
-proc hang_macro {name buffer best} {
-  global report
-  lassign $best cost net source_x source_y estimate distance
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect $net
-  $buffer setLocation $source_x $source_y
-  $buffer setPlacementStatus PLACED
-  puts $report [format "%s: from %s, %.1f um, estimate %.1f ps" $name [$net getName] $distance $estimate]
-}
-
-set index 0
-set macro_buffers {}
-dict for {name root} $macro_clocks {
-  set inst [$block findInst $name]
-  lassign [[$inst findITerm clk] getAvgXY] found x y
-  set best [best_candidate $candidates($root) $x $y 0.0]
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  incr index
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  hang_macro $name $buffer $best
-  dict set macro_buffers $name [list $buffer $x $y [lindex $best 4]]
-}
-detailed_placement
-estimate_parasitics -placement
-
-# Up to three corrections from the measured latency, each trying a net
-# not yet tried with the latest error as the estimate's bias. The net
-# that gave the latency nearest the target is kept.
 proc macro_latency {name} {
   return [rise_arrival [[[ord::get_db_block] findInst $name] findITerm clk]]
 }
-dict for {name entry} $macro_buffers {
-  lassign $entry buffer x y estimate
-  set measured [macro_latency $name]
-  set kept($name) [list [expr {abs($measured - $target(clk))}] [[$buffer findITerm A] getNet] {*}[$buffer getLocation]]
-  set tried($name) [list [[$buffer findITerm A] getNet]]
-  set bias($name) [expr {$measured - $estimate}]
-  puts $report [format "%s: measured %.1f ps, target %.1f ps" $name $measured $target(clk)]
-}
-for {set round 1} {$round <= 3} {incr round} {
-  set moved 0
-  dict for {name entry} $macro_buffers {
-    lassign $entry buffer x y
-    if {[lindex $kept($name) 0] <= 5.0} {
-      continue
-    }
-    set others {}
-    foreach candidate $candidates([dict get $macro_clocks $name]) {
-      if {[lindex $candidate 0] ni $tried($name)} {
-        lappend others $candidate
-      }
-    }
-    if {![llength $others]} {
-      continue
-    }
-    set best [best_candidate $others $x $y $bias($name)]
-    hang_macro $name $buffer $best
-    lappend tried($name) [lindex $best 1]
-    set expected($name) [lindex $best 4]
-    incr moved
-  }
-  if {!$moved} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  dict for {name entry} $macro_buffers {
-    if {![info exists expected($name)]} {
-      continue
-    }
-    lassign $entry buffer
-    set measured [macro_latency $name]
-    set bias($name) [expr {$measured - $expected($name)}]
-    puts $report [format "%s: round %d, measured %.1f ps" $name $round $measured]
-    if {abs($measured - $target(clk)) < [lindex $kept($name) 0]} {
-      set kept($name) [list [expr {abs($measured - $target(clk))}] [[$buffer findITerm A] getNet] {*}[$buffer getLocation]]
-    }
-    unset expected($name)
-  }
+
+proc add_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $output]
 }
 
-# The best net of each macro back in place
-dict for {name entry} $macro_buffers {
-  lassign $entry buffer
-  lassign $kept($name) error net kept_x kept_y
-  if {[[$buffer findITerm A] getNet] ne $net} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer setLocation $kept_x $kept_y
+set index 0
+set branches {}
+set step [expr {30.0 * $dbu}]
+dict for {name root} $macro_clocks {
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set box [$inst getBBox]
+  if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    set mouth_y [expr {[$box yMax] + 3 * $dbu}]
+  } else {
+    set mouth_y [expr {[$box yMin] - 3 * $dbu}]
   }
+  # The nearest net whose branch, at about 24 ps a repeater, arrives by
+  # the target
+  set best ""
+  foreach candidate $candidates($root) {
+    lassign $candidate net found source_x source_y arrival
+    set distance [expr {abs($source_x - $x) + abs($source_y - $mouth_y) + abs($mouth_y - $y)}]
+    set repeaters [expr {ceil((abs($source_x - $x) + abs($source_y - $mouth_y)) / $step) + 1}]
+    set estimate [expr {$arrival + 24.0 * $repeaters}]
+    set late [expr {$estimate > $target(clk) + 5.0}]
+    if {$best eq "" || $late < [lindex $best 0] || ($late == [lindex $best 0] && $distance < [lindex $best 1])} {
+      set best [list $late $distance $net $source_x $source_y]
+    }
+  }
+  lassign $best late distance net source_x source_y
+
+  # Repeaters from the source to the channel's mouth, then one there
+  set points [list [list $source_x $source_y]]
+  set run [expr {abs($source_x - $x) + abs($source_y - $mouth_y)}]
+  set count [expr {int(ceil($run / $step))}]
+  for {set point 1} {$point <= $count} {incr point} {
+    set along [expr {$run * $point / $count}]
+    set horizontal [expr {abs($source_y - $mouth_y)}]
+    if {$along <= $horizontal} {
+      set point_x $source_x
+      set point_y [expr {$source_y + ($mouth_y > $source_y ? $along : -$along)}]
+    } else {
+      set point_y $mouth_y
+      set point_x [expr {$source_x + ($x > $source_x ? 1 : -1) * ($along - $horizontal)}]
+    }
+    lappend points [list $point_x $point_y]
+  }
+  set previous $net
+  set repeat 0
+  foreach point $points {
+    lassign [add_buffer $branch_master macro_clock_${index}_$repeat $previous {*}$point] buffer previous
+    if {$repeat == 0} {
+      set first $buffer
+    }
+    incr repeat
+  }
+  [$inst findITerm clk] connect $previous
+  dict set branches $name [list $first $index 0]
+  incr index
+  puts $report [format "%s: from %s, %.1f um, %d repeaters" $name [$net getName] [expr {$distance / double($dbu)}] $repeat]
 }
 detailed_placement
 estimate_parasitics -placement
-dict for {name entry} $macro_buffers {
-  puts $report [format "%s: latency %.1f ps from %s" $name [macro_latency $name] [[[lindex $entry 0] findITerm A] getNet] getName]]
+
+# Delay buffers ahead of each branch, in two rounds. A BUFx4 there adds
+# about 28 ps, so the first round aims short.
+foreach delay_step {32.0 27.0} {
+  dict for {name branch} $branches {
+    lassign $branch buffer index count
+    set latency [macro_latency $name]
+    set add [expr {int(round(($target(clk) - $latency) / $delay_step))}]
+    puts $report [format "%s: latency %.1f ps, %d delay buffers" $name $latency [expr {max(0, $add)}]]
+    if {$add <= 0} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set previous [$input getNet]
+    $input disconnect
+    lassign [$buffer getLocation] buffer_x buffer_y
+    for {set step 1} {$step <= $add} {incr step} {
+      incr count
+      set delay [odb::dbInst_create $block $delay_master macro_delay_${index}_$count]
+      $delay setLocation $buffer_x $buffer_y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $previous
+      set previous [odb::dbNet_create $block macro_delay_${index}_$count]
+      $previous setSigType CLOCK
+      [$delay findITerm Y] connect $previous
+    }
+    $input connect $previous
+    dict set branches $name [list $buffer $index $count]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {name branch} $branches {
+  puts $report [format "%s: latency %.1f ps" $name [macro_latency $name]]
 }
 close $report
 

@@ -162,6 +162,7 @@ ci-flow: check
 ci:
 	signoff run signoff/$(BLOCK).toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	/usr/bin/python3 -m pytest -q tests/model
+	env BUILD=build/inside tb/inside.sh
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml -j 6 --early $(BUILD)/3_1_global.odb --out build/signoff/ci-early
 

@@ -109,8 +109,7 @@ sources.VSS = [
 
 # Faults of the project's own checks (scripts/checks.mk). Each build
 # damages the check's default input in the copy, so the paths follow
-# CHECKS_DB and CHECKS_FLOORPLAN_DB there. The two clock-tree checks get
-# their entries once they pass on the routed database.
+# CHECKS_DB and CHECKS_FLOORPLAN_DB there.
 
 [[fault]]
 name = "outline_shrunk"
@@ -141,3 +140,26 @@ name = "scan_chain_cut"
 build = "tests/checks/make_bad_inputs.sh scan build/flow/3_2_place.odb build/flow/3_2_place.odb"
 command = "make check-scan-shift"
 says = "a chain does not shift its pattern to scan_out"
+
+[[fault]]
+name = "clock_branch_delayed"
+build = "tests/checks/make_bad_inputs.sh clock_branch build/flow/6_final.odb build/flow/6_final.odb"
+command = "make check-clock-tree CHECKS_DB=build/flow/6_final.odb"
+says = "clk slow skew"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "clock_branch_late"
+build = "tests/checks/make_bad_inputs.sh clock_branch build/flow/6_final.odb build/flow/6_final.odb"
+command = "make check-clock-tree CHECKS_DB=build/flow/6_final.odb"
+says = "clk slow insertion delay"
+needs = ["build/flow/6_final.odb"]
+
+# The sweep's fence after an abort cut to one cycle, below the sum banks'
+# latency, so that a demand of the aborted reallocation reaches the next
+# one. Only the bound checker sees it; the ports' bench still passes.
+[[fault]]
+name = "fence_below_latency"
+build = "sed -i 's/localparam SNAP_FENCE = 8;/localparam SNAP_FENCE = 1;/' rtl/hosta_tra.v"
+command = "env BUILD=build/inside tb/inside.sh +test=abort"
+says = "stale demand taken by pass 1"

@@ -1132,6 +1132,45 @@
   //--------------------------------------------------------------------------
   // abort (R7, S2, S5)
 
+  // START and ABORT written together early in pass 1, over and over, while one-bank
+  // traffic keeps the coalescing file nearly full. The new fence then opens while the
+  // aborted pass still has demands on their way, and the stalls make some aborts leave
+  // their last request up for one more edge, which is the latest such demand can come.
+  // Only the last reallocation completes, and its words are checked.
+  localparam int RESTARTS = 16;
+
+  task automatic restart_in_pass1();
+    logic [31:0] value;
+    bit          error;
+    int          expected;
+
+    ready_mode = READY_HIGH;
+    pool_range(256, 382, 2);
+    traffic_start(TRAFFIC_ROTATE, 4000);
+    wait_cycles(100);
+    expected = streams_done + 1;
+    start_reallocation();
+    wait_cycles(150);
+    repeat (RESTARTS) begin
+      wait_cycles(random_below(24));
+      apb_transfer(1'b1, ADDR_CTRL, 32'h0000_0300, 4'b0010, value, error);
+      if (error)
+        fail("START and ABORT written together in pass 1 completed with pslverr");
+      int_status[DONE] = 1'b1;
+      apply_pending();
+      epoch = (epoch + 1) % 16;
+      start_floor = apb_began;
+      start_write_cycle = apb_began;
+    end
+    aborted_known = 1'b0;
+    traffic_stop();
+    wait_streams(expected);
+    quiesce(16);
+    aborted_known = 1'b1;
+    check_status("after restarts in pass 1");
+    check_sums('{0, 3, 256, 382}, "after restarts in pass 1");
+  endtask
+
   task automatic test_abort();
     logic [39:0] offered;
     int          words_before;
@@ -1246,6 +1285,7 @@
     if (words_taken != words_before)
       fail("words sent after an abort in the first pass");
 
+    restart_in_pass1();
     realloc_quiet("after the aborts");
     check_registers("end of the abort run");
   endtask
@@ -1848,6 +1888,124 @@
                      TAIL_TENANT, value, tenant_sum[TAIL_TENANT]));
   endtask
 
+  // A TENANT_SUM read that waits for pass 1 is taken nine edges after the last snapshot
+  // request. From that request on, engine 0 has its bank at every edge and frees an entry
+  // every other edge, unless a merge joins the entry it drains. The stream fills the file
+  // with new even tenants during pass 1 and then sends changes, each to the tenant whose
+  // entry engine 0 drains when the change merges, so no entry is freed from there on. The
+  // next new tenant then waits at the head and the install of tenant 295 is pushed behind
+  // it. Holding the eleventh change back by one cycle moves the merges onto the edges at
+  // which engine 0 picks, the one phase in which the second place is still full at the
+  // read's edge, r + 720. The install behind is taken at r + 717, three edges before the
+  // read, so the read must hold it.
+  localparam int CHAIN_FILL = 250;
+  localparam int CHAIN_HELD = 10;
+  localparam int CHAIN_HELD_TAKE = 701;
+  localparam int CHAIN_WAIT_TAKE = 715;
+  localparam int CHAIN_BEHIND_TAKE = 717;
+
+  // install changed by each change, counted back from the last install of the fill
+  localparam int CHAIN_BACK [17] = '{31, 30, 29, 28, 28, 27, 26, 26, 25, 24, 23, 23, 22, 21, 20, 19, 18};
+
+  task automatic read_behind_chain();
+    logic [39:0] words [$];
+    logic [39:0] held [$];
+    int          flows [$];
+    int          rates [$];
+    int          placed [$];
+    logic [31:0] read_values [$];
+    longint      read_began [$];
+    longint      read_ended [$];
+    longint      setup;
+    longint      r;
+    int          install;
+    int          expected;
+    bit          done [$];
+
+    select_tenant(TAIL_TENANT);
+    repeat (8)
+      if (done.size() == 0) begin
+        // fill, changes, the tenant that waits and the install behind it
+        words.delete();
+        flows.delete();
+        rates.delete();
+        for (int i = 0; i <= CHAIN_FILL; i++) begin
+          flows.push_back(unused_flow());
+          rates.push_back(1 + random_below(1000));
+          plan_valid[flows[i]] = 1'b1;
+          words.push_back(update_word(OP_INSTALL, flows[i], 256 + 2 * (i % 128), rates[i]));
+        end
+        foreach (CHAIN_BACK[j]) begin
+          install = CHAIN_FILL - 1 - CHAIN_BACK[j];
+          rates[install]++;
+          words.insert(CHAIN_FILL + j, update_word(OP_UPDATE, flows[install], 256 + 2 * (install % 128), rates[install]));
+        end
+        flows.push_back(unused_flow());
+        words.push_back(update_word(OP_INSTALL, flows[CHAIN_FILL + 1], TAIL_TENANT, 1 + random_below(RATE_MAX)));
+        foreach (flows[i])
+          plan_valid[flows[i]] = 1'b0;
+        held.delete();
+        for (int i = CHAIN_FILL + CHAIN_HELD; i < words.size(); i++)
+          held.push_back(words[i]);
+        words = words[0:CHAIN_FILL + CHAIN_HELD - 1];
+
+        expected = streams_done + 1;
+        quiesce(16);
+        record_takes = 1'b1;
+        take_cycles.delete();
+        read_values.delete();
+        read_began.delete();
+        read_ended.delete();
+        fork
+          start_reallocation();
+          begin
+            offer_stream_from_setup(words, TAIL_FIRST_TAKE, setup);
+            while (take_cycles.size() < words.size())
+              @(negedge clk);
+            // one cycle later than the port would take it
+            repeat (2)
+              @(negedge clk);
+            foreach (held[i])
+              queue_update(held[i]);
+          end
+          begin
+            logic [31:0] value;
+            while (take_cycles.size() < 20)
+              @(negedge clk);
+            read_register(ADDR_TENANT_SUM, value);
+            read_values.push_back(value);
+            read_began.push_back(apb_began);
+            read_ended.push_back(apb_ended);
+          end
+        join
+        wait_updates_taken();
+        wait_streams(expected);
+        quiesce(16);
+        record_takes = 1'b0;
+        measure_pass1(setup, r);
+        placed.delete();
+        foreach (take_cycles[i])
+          placed.push_back(int'(take_cycles[i] - r));
+
+        check_sum_read(TAIL_TENANT, longint'(read_values[0]), read_began[0], read_ended[0], "sum read behind the change chain");
+        if (placed.size() != words.size() + held.size())
+          fail($sformatf("change chain: %0d takes for %0d updates", placed.size(), words.size() + held.size()));
+        else if (placed[0] == TAIL_FIRST_TAKE) begin
+          done.push_back(1'b1);
+          if (placed[words.size()] != CHAIN_HELD_TAKE || placed[placed.size() - 2] != CHAIN_WAIT_TAKE
+              || placed[placed.size() - 1] != CHAIN_BEHIND_TAKE)
+            fail($sformatf("change chain: held change, waiting tenant and install behind taken at r+%0d, r+%0d and r+%0d, planned r+%0d, r+%0d and r+%0d",
+                           placed[words.size()], placed[placed.size() - 2], placed[placed.size() - 1],
+                           CHAIN_HELD_TAKE, CHAIN_WAIT_TAKE, CHAIN_BEHIND_TAKE));
+          else if (longint'(read_values[0]) != tenant_sum[TAIL_TENANT])
+            fail($sformatf("sum read with the second place full: TENANT_SUM of tenant %0d reads %0d, expected %0d",
+                           TAIL_TENANT, read_values[0], tenant_sum[TAIL_TENANT]));
+        end
+      end
+    if (done.size() == 0)
+      fail($sformatf("change chain: the first install could not be taken at r%0d in 8 reallocations", TAIL_FIRST_TAKE));
+  endtask
+
   task automatic test_merge_tail();
     logic [39:0] words [$];
     int          flows [$];
@@ -1925,6 +2083,7 @@
     if (done.size() == 0)
       fail($sformatf("merge tail: the first install could not be taken at r%0d in 8 reallocations", TAIL_FIRST_TAKE));
 
+    read_behind_chain();
     check_sums('{TAIL_TENANT, 256, 258, 294, 300, 492, 510}, "after the merge tail");
     realloc_quiet("after the merge tail");
   endtask

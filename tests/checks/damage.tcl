@@ -68,21 +68,50 @@ switch $kind {
     [$flop findITerm SI] disconnect
     puts "scan input of [$flop getName] cut"
   }
-  clock_skew {
-    # A tenth of the clock sinks moved from their tree buffers back to the
-    # clock port's net, which gives them the earliest arrival
-    set root [[$block findBTerm clk] getNet]
-    set count 0
-    foreach inst [$block getInsts] {
-      set clock [$inst findITerm CLK]
-      if {$clock eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+  clock_branch {
+    # The damaged branch is the leaf buffer of clk that drives the most
+    # registers, so the fault finds it in any layout
+    source scripts/clock_network.tcl
+    set leaf NULL
+    set most 0
+    foreach name [dict get [clock_network clk] tree] {
+      set inst [$block findInst [file dirname $name]]
+      if {[file tail $name] ne "Y" || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
-      if {[incr count] % 10 == 0} {
-        $clock disconnect
-        $clock connect $root
+      set registers 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          incr registers
+        }
+      }
+      if {$registers > $most} {
+        set leaf $inst
+        set most $registers
       }
     }
+    if {$leaf eq "NULL"} {
+      error "no leaf clock buffer"
+    }
+    # Three hold buffers ahead of the leaf buffer's input, some 70 ps each
+    # at the slow corner. The leaf's own net keeps its routing, and the
+    # chain's short nets have none.
+    set delay_master [$db findMaster HB4xp67_ASAP7_75t_L]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    set stages 3
+    for {set index 0} {$index < $stages} {incr index} {
+      set stage [odb::dbInst_create $block $delay_master damage_delay_$index]
+      $stage setLocation {*}[$leaf getLocation]
+      $stage setPlacementStatus PLACED
+      [$stage findITerm A] connect $net
+      set net [odb::dbNet_create $block damage_delay_net_$index]
+      $net setSigType CLOCK
+      [$stage findITerm Y] connect $net
+    }
+    $input connect $net
+    puts "$stages [$delay_master getName] ahead of [$leaf getName] ($most registers)"
   }
   default {
     error "no damage named $kind"

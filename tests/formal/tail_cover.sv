@@ -2,22 +2,39 @@
 module tail_cover #(
   parameter COAL_ENTRIES = 8,
   parameter READ_GAP = 6,
-  parameter READ_SPACING = 8
+  parameter READ_SPACING = 8,
+  parameter TENANT_BITS = 9,
+  parameter RATE_BITS = 17
 ) (
   input wire        clk,
 
   // update port and flow-table read data, both free
   input wire        upd_valid,
-  input wire [39:0] upd_data,
-  input wire [31:0] table_read_entry,
+  input wire [39:0] free_upd_data,
+  input wire [31:0] free_table_entry,
 
   // sweep and register side, constrained below
   input wire        next_snap_request,
-  input wire [7:0]  next_snap_word,
+  input wire [7:0]  free_snap_word,
   input wire        extra_first_pass,
   input wire        next_read_request,
-  input wire [8:0]  next_read_tenant
+  input wire [8:0]  free_read_tenant
 );
+
+  // Narrowed tenant and rate fields. The update side's control sees a tenant only
+  // through tag equality and its bank bit, and at most 13 tenants of one bank are
+  // held at once (8 entries, 2 queue places, the pipeline and the two readers), so
+  // 16 a bank allow every pattern after renaming. It sees rates only through
+  // whether a merged delta is 0 and whether the deltas merged into an entry since
+  // its D1 sum to 0, and deltas of -3 to 3 (2-bit rates) give every such pattern.
+  wire [8:0]  tenant_mask = 9'h1ff >> (9 - TENANT_BITS);
+  wire [16:0] rate_mask = 17'h1ffff >> (17 - RATE_BITS);
+
+  wire [39:0] upd_data = {free_upd_data[39:26], free_upd_data[25:17] & tenant_mask, free_upd_data[16:0] & rate_mask};
+  wire [31:0] table_read_entry = {free_table_entry[31], free_table_entry[30:22] & tenant_mask,
+                                  free_table_entry[21:5] & rate_mask, free_table_entry[4:0]};
+  wire [7:0]  next_snap_word = free_snap_word & tenant_mask[8:1];
+  wire [8:0]  next_read_tenant = free_read_tenant & tenant_mask;
 
   localparam DELTA_WIDTH = 18 + $clog2(2 * COAL_ENTRIES + 1);
 

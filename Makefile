@@ -144,6 +144,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  || { tail -30 $(BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
 	@grep -c ERROR $(BUILD)/logs/6_gds.log | grep -qx 0 || { grep ERROR $(BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
 
+# Hand-off views and pin reports
+include flow/views.mk
+
 # Constraints, macros, supplies, floorplan and scan of the globally
 # placed design
 check: $(BUILD)/3_1_global.odb

@@ -24,17 +24,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/route_layers.tcl
 global_route -start_incremental
 
-# Slew and capacitance on the extracted wires, in the shift mode, which
-# holds nothing constant. Earlier stages repair them with a margin, so this
-# finds only a few.
+# Slew and capacitance on the global route's estimates, with the margin
+# of that stage, in the shift mode, which holds nothing constant. The
+# resizer has no model of the extracted wires, so given only the SPEF it
+# found a net at 378 ps and left it alone (EST-0027). The same net read
+# 303 ps at global route, after the hold repair that follows the slew
+# repair there.
+estimate_parasitics -global_routing
 sta::set_cmd_scene shift_slow
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 sta::set_cmd_scene func_slow
 
-# The new buffers' nets are routed before setup repair, which otherwise
-# stops on their stale routes (RSZ-0074)
+# The new buffers' nets are routed before timing repair, which otherwise
+# stops on their stale routes (RSZ-0074). Timing then comes from the
+# extracted wires again, and the resizer estimates only the nets that it
+# changes.
 global_route -end_incremental
 global_route -start_incremental
+read_spef $out/5_3_fill.spef
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0
 

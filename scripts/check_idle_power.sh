@@ -63,6 +63,14 @@ full_status=$?
 [ $full_status -eq 0 ] && grep -q "^power_window: dumped" "$work/full.log" || fail "no full-load VCD (see $work/full.log)"
 [ $idle_status -eq 0 ] && grep -q "^power_window: dumped" "$work/idle.log" || fail "no idle VCD (see $work/idle.log)"
 
+# OpenSTA's read_vcd takes the identifier of a real variable's change for
+# a time stamp when it starts with '#', and stops (stoll). The bench's real
+# variables carry none of the design's activity, so they are dropped.
+for vcd in "$work/full.vcd" "$work/idle.vcd"; do
+  awk '/\$enddefinitions/ {values = 1} values ? !/^r/ : !/\$var real/' "$vcd" > "$vcd.cells" \
+    && mv "$vcd.cells" "$vcd" || fail "could not drop the real variables from $vcd"
+done
+
 echo "check-idle-power: workload run on the netlist of $db, full load $full_start to $full_end ns (sustained updates and back-to-back reallocations), idle $idle_start to $idle_end ns"
 env CHECK_DB="$db" FULL_VCD="$work/full.vcd" IDLE_VCD="$work/idle.vcd" IDLE_POWER_MAX_PCT="$limit" \
   openroad -exit -no_init scripts/idle_power.tcl

@@ -24,24 +24,37 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/route_layers.tcl
 global_route -start_incremental
 
-# Slew and capacitance on the global route's estimates, with the margin
-# of that stage, in the shift mode, which holds nothing constant. The
-# resizer has no model of the extracted wires, so given only the SPEF it
-# found a net at 378 ps and left it alone (EST-0027). The same net read
-# 303 ps at global route, after the hold repair that follows the slew
-# repair there.
-estimate_parasitics -global_routing
+# Slew on the extracted wires. The resizer has no model of them: given
+# only the SPEF, repair_design found a net at 378 ps and left it alone
+# (EST-0027), and on the global route's estimates it stopped on routes
+# that no longer reach every pin (RSZ-0074). Instead, the buffer that
+# drives a pin over 90% of Liberty's 320 ps limit steps up to a BUFx16f,
+# in the shift mode, which holds nothing constant.
 sta::set_cmd_scene shift_slow
-repair_design -slew_margin 20 -cap_margin 10
+set upsized {}
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 288.0} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {$name in $upsized} {
+      continue
+    }
+    if {![regexp {^BUFx(2|3|4|4f|5|6f|8|10|12|12f)_ASAP7_75t_(L|SL)$} $master -> size flavour]} {
+      puts [format "eco: %s at %.1f ps, driven by %s (%s), which is not upsized" [get_full_name $pin] $slew $name $master]
+      continue
+    }
+    replace_cell $name BUFx16f_ASAP7_75t_$flavour
+    lappend upsized $name
+    puts [format "eco: %s at %.1f ps, %s from %s to BUFx16f" [get_full_name $pin] $slew $name $master]
+  }
+}
 sta::set_cmd_scene func_slow
-
-# The new buffers' nets are routed before timing repair, which otherwise
-# stops on their stale routes (RSZ-0074). Timing then comes from the
-# extracted wires again, and the resizer estimates only the nets that it
-# changes.
-global_route -end_incremental
-global_route -start_incremental
-read_spef $out/5_3_fill.spef
+puts "eco: [llength $upsized] drivers upsized for slew"
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0
 

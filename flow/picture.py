@@ -4,6 +4,7 @@
 #   python3 flow/picture.py cells BOXES PICTURE.png
 #   python3 flow/picture.py metal GDS PICTURE.png TECHNOLOGY.lyt LAYERS.lyp
 
+import os
 import sys
 
 import klayout.db as db
@@ -55,17 +56,56 @@ if kind == "cells":
     outline.dither_pattern = 1
     view.insert_layer(view.end_layers(), outline)
 else:
-    # Drawn metal only
+    # Routing of the top cell, signals apart from supplies
     technology_file, layers_file = sys.argv[4:6]
     technology = db.Technology()
     technology.load(technology_file)
+    options = technology.load_layout_options
     source = db.Layout()
-    source.read(layout_file, technology.load_layout_options)
+    source.read(layout_file, options)
+    top = source.top_cell()
+
+    # Supply shapes move to datatype 100 of their metal, found by the net
+    # name that the GDS carries as property 1. Filled, the M1 and M2 rails
+    # and the straps from M5 up would hide the signals and the SRAMs.
+    supply = 100
+    for metal in (19, 20, 30, 40, 50, 60, 70, 80, 90):
+        index = source.find_layer(metal, 0)
+        if index is None:
+            continue
+        supplies = source.layer(metal, supply)
+        shapes = top.shapes(index)
+        for shape in list(shapes.each()):
+            if shape.property(1) in ("VDD", "VSS"):
+                top.shapes(supplies).insert(shape)
+                shapes.erase(shape)
+
+    # The SRAM cells are empty in the GDS, so their outlines come from the
+    # LEF sizes. The LEF paths count from the folder of the GDS.
+    sizes = {}
+    for lef in options.lefdef_config.lef_files:
+        macro = None
+        with open(os.path.normpath(os.path.join(os.path.dirname(layout_file), lef))) as text:
+            for line in text:
+                words = line.split()
+                if words[:1] in (["MACRO"], ["SITE"]) and len(words) == 2:
+                    macro = words[1] if words[0] == "MACRO" else None
+                elif words[:1] == ["SIZE"] and macro:
+                    sizes[macro] = db.DBox(0, 0, float(words[1]), float(words[3]))
+    macros = source.layer(1000, 0)
+    for instance in top.each_inst():
+        child = source.cell(instance.cell_index)
+        if child.is_empty() and child.name in sizes:
+            top.shapes(macros).insert(instance.dcplx_trans * sizes[child.name])
+
+    # Only the wires of the top cell are drawn. The vias carry no net name,
+    # so the supply vias would draw the rails and straps again.
+    top.prune_subcells()
+
     view.show_layout(source, False)
     view.load_layer_props(layers_file)
 
-    # M2 to M7 in solid colours. The M8 and M9 straps would cover the rest,
-    # so they stay hidden.
+    # M2 to M7 signals in solid colours
     colours = {20: 0x4477aa, 30: 0xcc3311, 40: 0x228833, 50: 0xee7733, 60: 0xaa3377, 70: 0x33bbee}
     for properties in view.each_layer():
         index = properties.layer_index()
@@ -76,6 +116,22 @@ else:
             properties.fill_color = colours[info.layer]
             properties.frame_color = colours[info.layer]
             properties.dither_pattern = 0
+
+    # SRAMs in grey under the routing, M8 and M9 straps as outlines over it
+    outline = lay.LayerPropertiesNode()
+    outline.source = "1000/0"
+    outline.fill_color = 0xd9d9d9
+    outline.frame_color = 0x525252
+    outline.dither_pattern = 0
+    outline.name = "SRAM"
+    view.insert_layer(view.begin_layers(), outline)
+    for metal in (80, 90):
+        strap = lay.LayerPropertiesNode()
+        strap.source = f"{metal}/{supply}"
+        strap.frame_color = 0x737373
+        strap.dither_pattern = 1
+        strap.name = f"M{metal // 10} supply"
+        view.insert_layer(view.end_layers(), strap)
     layout = source
 
 view.max_hier()

@@ -772,7 +772,9 @@ Every functional flop is a scan flop (ASAP7 ``SDFHx1``, which has only an invert
 Clock tree
 ----------
 
-The four root gates stand a few rows under the ``clk`` and ``pclk`` pins in the north gap, and each drives a tree of LVT buffers of its own, with the leaf gates from synthesis below. Clock wires are estimated on M5. The SRAMs' clock pins are left off the tree while it is built and are then hung on it, each through a buffer beside its pin, at the point whose latency comes nearest that of the registers. Otherwise the tree builder gives the SRAMs a tree of their own, clocked well ahead of the registers. The run record ``runs/clock_tree.rst`` explains how the registers behind leaf gates and the ungated ones are balanced.
+The four root gates stand a few rows under the ``clk`` and ``pclk`` pins in the north gap and are held there while the tree is built, because the tree builder would otherwise move them towards their sinks. One ``BUFx16f`` beside the ``clk`` pin drives the three ``clk`` root gates (``ICGx8DC``, sized for the long wire to their trees) and the tree of the ungated registers, and ``g_apb`` sits on ``pclk``. Each root gate drives a tree of LVT buffers of its own, with the leaf gates from synthesis below. Clock wires are estimated on M5 and routed on M4 to M7. Registers whose leaf net arrives early are moved onto a chain of ``BUFx4`` delay buffers, whose last buffer has the size of the leaf driver it relieves, so that every register meets the mean latency of the registers behind leaf gates (``runs/clock_tree.rst``, ``runs/base_closure.rst``).
+
+The SRAMs' clock pins are left off the tree while it is built, because the tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers. Each is then hung on the nearest net of its root gate's tree that can still arrive on time, through ``BUFx12f`` repeaters at most 30 um apart along the middle band and down the channel beside the pin, with ``BUFx4`` delay buffers ahead of the branch to meet the registers' mean latency. Short repeated segments keep the placement estimate of the branch close to its routed delay.
 
 Sign-off counts only registers in its skew and latency figures, so the project's own check (``make check-clock-tree``) measures every sink, the twelve SRAM clock pins included, at the slow and fast corners. Its targets are a skew of at most 5% of the clock period (56 ps on ``clk``) and an insertion delay of at most 30% of the period (333 ps on ``clk``). The constraints set no ``set_max_transition -clock_path``, so the clock-pin slew is held only to Liberty's limits and sign-off's, and ``make check-clock-slew`` reports it without a limit of its own.
 

@@ -27,10 +27,13 @@ Records of the runs that decided something:
 * `signoff.csv <signoff.csv>`_: the figures of that run (``--record``)
 * `closure_trial.rst <closure_trial.rst>`_: a build with a fix for each
   sign-off failure, whose ECO route did not converge
+* `base_closure.rst <base_closure.rst>`_: the closure of the base outline,
+  class by class, and the final sign-off run
 
 The routed block (``make pictures``), signal metal only, with M2 blue,
-M3 red, M4 green, M5 orange, M6 purple and M7 cyan. The wide bands on M5
-to M7 are the supply straps:
+M3 red, M4 green, M5 orange, M6 purple and M7 cyan. The SRAMs are grey,
+and the M8 and M9 supply straps are outlined in grey; the supplies on M1
+to M7 are left out:
 
 .. image:: routed.png
 
@@ -49,6 +52,14 @@ fe0c617    signoff     -1.4        -1.4     +3.9        --        0        3,894
 ffc67ef    signoff     -1.4        -1.4     +3.9        --        0        clean clone (7)
 (8)        5_1_grt     +7.6        0        +7.6        0         --       closure trial
 (8)        6_1_eco     -5.4        -10.8    --          --        1,618    stopped
+062cc4f    5_1_grt     +8.7        0        +14.4       0         --       first closure build (9)
+062cc4f    6_1_eco     +18.2       0        +5.3        --        853      DRT-1231, stopped (9)
+4cf5244    3_2_place   +20.9       0        --          --        --       closure (10)
+4cf5244    4_cts       +20.3       0        +14.7       --        --       closure (10)
+4cf5244    5_1_grt     +12.1       0        +19.4       0         --       closure (10)
+4cf5244    5_2_route   --          --       --          --        0        after pass 6 (10)
+4cf5244    6_1_eco     +21.2       0        +7.9        --        0        after pass 4 (10)
+b5d3232    signoff     +15.1       0        +11.9       --        0        4,053.4 um2 (11)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -68,3 +79,13 @@ and through the whole sign-off run; every figure repeated row (6).
 (8) The build of ``closure_trial.rst``: commit 17b284b with changes that
 are not in the flow. The ECO row gives its input timing and the markers after the
 third pass of its second route.
+(9) A first build of the closure flow, with the SRAMs hung on single
+long branches. Its ECO route met ``DRT-1231``, and routing the named net
+again went from 425 to 853 markers, so it was stopped
+(``base_closure.rst``).
+(10) The closure flow (``base_closure.rst``), built in a clone of commit
+4cf5244 from the stages up to the tree of the same scripts. Hold is the
+worst of both modes at the fast corner.
+(11) ``signoff run --record`` on the final layout, whose ECO comes from
+commit dbdb672 (three slew drivers upsized, one hold buffer, clean after
+pass 4): setup at SS, hold the worst of every mode and corner.

@@ -157,7 +157,12 @@ stage      slack   endpoints (start to end)
                    ``u_sum_banks.engine_d0[0][41]`` (+22.7)
 5_1_grt    +12.1   ``u_sum_banks.engine_read[1]`` to ``engine_word[0][11]``, then
                    ``init_busy`` to ``u_coal_file.delta`` (9, +13.4 to +15.3)
+6_final    +15.1   ``u_sum_banks.engine_read`` to ``engine_d0`` and ``engine_word`` (8, up
+                   to +23.6), ``init_busy`` to ``u_coal_file.delta`` (2, +23.0 and +23.6)
 =========  ======  ==================================================================
+
+At 6_final the parasitics are the flow's own extraction, and sign-off read
+the same +15.1 ps at the same endpoint.
 
 The merge's placement next to the file's entries was not changed. With
 the margins it was no longer the worst path at any stage, so no evidence
@@ -199,3 +204,35 @@ cells were placed. It was not found. The retry that the ECO keeps
 (destroying the named net's wires and routing again) went from 425 to
 853 markers over three passes on that build, which was stopped. The
 closure's ECO did not meet the error.
+
+Final layout
+------------
+
+The final layout comes from the closure flow: its stages up to the tree
+from commit 4cf5244 and its ECO from commit dbdb672, built in a clone of
+main (``make gds``), with ``signoff run --record`` and ``make checks`` on
+commit b5d3232, whose flow is the same. The first layout's figures are
+those of ``signoff.rst``.
+
+==================================  ======================  ======================
+figure                              first layout            closure
+==================================  ======================  ======================
+setup, func, SS / TT / FF (ps)      -1.4 / +261.1 / +364.5  +15.1 / +265.4 / +387.3
+setup, shift, SS (ps)               +6,057                  +6,165
+hold, func, SS / TT / FF (ps)       +7.5 / +3.9 / +5.3      +33.3 / +22.4 / +11.9
+hold, shift, SS / TT / FF (ps)      +7.0 / +3.9 / +5.3      +17.8 / +15.0 / +11.9
+slew over 320 ps, SS / TT / FF      107 / 62 / 91 pins      6 / 6 / 9 pins, one net
+worst slew, SS / FF (ps)            357                     329.9 / 340.6
+register clock-pin slew, TT (ps)    76.0, 37 pins over 60   48.0
+clk skew, slow / fast (ps)          69.2 / 47.7             47.3 / 43.3
+clk insertion, slow / fast (ps)     379.0 / 229.0           301.4 / 193.7
+IR drop VDD / VSS                   1.66% / 3.47%           0.92% / 1.28%
+workload power                      35.3 mW                 35.5 mW
+standard-cell area                  3,894.9 um2             4,053.4 um2
+SLVT share                          1.19%                   1.13%
+idle power                          7.41%                   6.82%
+signoff verdict                     SIGNOFF OPEN (4)        SIGNOFF OPEN (1)
+==================================  ======================  ======================
+
+Not checked here: timing with the top level's flat view, and the narrow
+outline.

@@ -49,6 +49,8 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 ## Open items
 
 * Slew on `net1637` (`signoff/pending`). Three fixes, each at its cause as far as it was found, left it over the limit (`runs/base_closure.rst`). Margins of 20% on slew at placement, after the tree and at global route took the first layout's 107 failing pins at SS to 21, all on this net. Its extracted slew is about twice its placement estimate (378 ps against 160 ps), and the resizer cannot repair on extracted wires: `repair_design` with the SPEF alone changed nothing (`EST-0027`), and on the global route's estimates it stopped with `RSZ-0074`. A `BUFx16f` driver in the ECO then took it to 330 ps at SS. Splitting the net's loads between two drivers before detailed route is the next step.
+* The final layout was built by make in a clone of main, with the stages up to the clock tree taken from a build of the same scripts in the working checkout (their content keys match), and with the ECO and the stages after it built again once the ECO changed. `make signoff` on an empty build folder of the final commit has not been run yet.
+* The narrow outline is not built yet. The hand-off views (`make views`) and the pin scripts were run on the first layout only.
 * The ECO's route stopped with `DRT-1231` (a pin without an access point) in the closure trial and in one closure build, on flops whose cells and nets the ECO had not touched. The cause was not found. The final build's ECO did not meet it.
 * The own `check-clock-slew` judges nothing, because the constraints set no `-clock_path` slew limit. Sign-off's `clocks` check holds register clock pins to 60 ps at TT. The clock-tree check has two planted faults (a delayed leaf branch, for skew and for insertion delay); the clock-slew check has none.
 * Each pass of the ECO's route walks the whole block (8 to 11 minutes on eight threads), however few nets it routes again, and the first three passes always report about 420 metal-spacing markers between clock nets and supply rails, which the fourth clears.

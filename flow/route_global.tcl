@@ -41,6 +41,27 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 20 -setup_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_scene_slack
+
+# The incremental route of 1,800 hold buffers and their moved neighbours
+# detoured nets that it routed again (net1637 went from 204 to 303 ps,
+# and read 378 ps once extracted). So every net is routed again from the
+# start, and a second, small round repairs what that route shows. Its
+# slew margin is 30% because net1637's extracted slew was 1.25 times
+# its estimate here.
+global_route -congestion_iterations 100 -congestion_report_file $out/5_1_congestion_second.rpt -verbose
+estimate_parasitics -global_routing
+report_scene_slack
+
+global_route -start_incremental
+sta::set_cmd_scene shift_slow
+repair_design -slew_margin 30 -cap_margin 10
+sta::set_cmd_scene func_slow
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 20 -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair_second.rpt
 check_placement
 global_connect
 

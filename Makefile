@@ -7,7 +7,27 @@
 BLOCK := hosta_tra
 include flow/$(BLOCK).mk
 
-BUILD := build/flow
+# Outline. The base builds from synthesis in build/flow. Another outline
+# builds in a folder of its own from the base's globally placed
+# database, whose scan-stitched netlist and pins it keeps.
+OUTLINE ?= base
+BASE_BUILD := build/flow
+ifeq ($(OUTLINE),base)
+BUILD := $(BASE_BUILD)
+else
+BUILD := build/$(OUTLINE)
+START_DB := $(BASE_BUILD)/3_1_global.odb
+CHECKS_DB ?= $(BUILD)/3_2_place.odb
+CHECKS_FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
+CHECKS_SCAN_CHAINS ?= $(BASE_BUILD)/scan_chains.txt
+export CHECKS_OUT ?= build/checks-$(OUTLINE)
+PINS_BASE_DB ?= $(BASE_BUILD)/6_final.odb
+PINS_NARROW_DB ?= $(BUILD)/6_final.odb
+PINS_REPORT ?= runs/pins.csv
+UTILISATION_TARGET ?= 56
+endif
+VIEWS ?= $(BUILD)/views
+
 export FLOW_HOME ?= /opt/orfs/flow
 export BLOCK_DIR := flow/$(BLOCK)
 export OUT := $(BUILD)
@@ -17,9 +37,17 @@ export TMPDIR := /tmp
 # block's own fixed count, so that it repeats exactly.
 export THREADS ?= 8
 
-# Global and detailed route take ten, which leaves room for the bench
-# and one small openroad run beside them
+# Global and detailed route take ten for the base, which leaves room for
+# the bench and one small openroad run beside them. The narrow outline
+# routes beside the base in make signoff, on five.
+ifeq ($(OUTLINE),base)
 ROUTE_THREADS ?= 10
+ECO_THREADS := $(THREADS)
+else
+ROUTE_THREADS ?= 5
+ECO_THREADS := $(ROUTE_THREADS)
+ECO_KEY := -value "threads $(ECO_THREADS)"
+endif
 
 # Python with the klayout module, for the GDS and the pictures
 PYTHON_EXE ?= python3
@@ -33,7 +61,7 @@ RUN = @mkdir -p $(BUILD)/logs; start=$$(date +%s); echo "$(1)"; \
   echo "$(1): $$(( $$(date +%s) - start )) s"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global place cts route gds pictures signoff check report ci-flow ci model clean FORCE
+.PHONY: all synth floorplan global place cts route gds pictures signoff signoff-outline check report ci-flow ci model clean FORCE
 
 all: place
 
@@ -45,6 +73,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_3_fill.odb
 gds: $(BUILD)/6_final.gds
 
+ifeq ($(OUTLINE),base)
 # Synthesis
 $(BUILD)/1_synth.key: FORCE
 	@mkdir -p $(BUILD)
@@ -67,6 +96,25 @@ $(BUILD)/3_1_global.key: $(BUILD)/2_floorplan.odb FORCE
 
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.key
 	$(call RUN,3_1_global,openroad -exit -no_init flow/place.tcl)
+
+else
+
+# Floorplan of the outline around the base's netlist and pins
+$(BUILD)/2_floorplan.key: $(START_DB) FORCE
+	@mkdir -p $(BUILD)
+	@$(STAMP) $@ -tool openroad $< flow/floorplan_frozen.tcl flow/macros.tcl \
+	  flow/tapcell.tcl flow/pdn.tcl $(BLOCK_DIR)/floorplan_$(OUTLINE).tcl $(OPEN)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
+	$(call RUN,2_floorplan,env START_DB=$(START_DB) OUTLINE=$(OUTLINE) openroad -exit -no_init flow/floorplan_frozen.tcl)
+
+# Global placement without stitching
+$(BUILD)/3_1_global.key: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/place_frozen.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.key
+	$(call RUN,3_1_global,openroad -exit -no_init flow/place_frozen.tcl)
+endif
 
 # Legal placement with timing repair
 $(BUILD)/3_2_place.key: $(BUILD)/3_1_global.odb FORCE
@@ -114,10 +162,10 @@ $(BUILD)/5_3_fill.spef: $(BUILD)/5_3_fill.odb
 	$(call RUN,5_3_extract,env EXTRACT_DB=$< EXTRACT_SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
 $(BUILD)/6_1_eco.key: $(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef FORCE
-	@$(STAMP) $@ -tool openroad $< flow/eco.tcl flow/route_layers.tcl flow/extract.tcl flow/slack.tcl flow/modes.tcl $(SDC) $(OPEN)
+	@$(STAMP) $@ -tool openroad $(ECO_KEY) $< flow/eco.tcl flow/route_layers.tcl flow/extract.tcl flow/slack.tcl flow/modes.tcl $(SDC) $(OPEN)
 
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
-	$(call RUN,6_1_eco,openroad -exit -no_init flow/eco.tcl)
+	$(call RUN,6_1_eco,env THREADS=$(ECO_THREADS) openroad -exit -no_init flow/eco.tcl)
 
 # Final database, DEF and netlist
 $(BUILD)/6_final.key: $(BUILD)/6_1_eco.odb FORCE
@@ -169,12 +217,14 @@ ci:
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml -j 6 --early $(BUILD)/3_1_global.odb --out build/signoff/ci-early
 
-# Pictures of the placed block, cells by kind, and of the routed one
+# Pictures of the placed block, cells by kind, and of the routed one.
+# The narrow outline's have its name in front.
+PICTURES := $(if $(filter base,$(OUTLINE)),,$(OUTLINE)_)
 pictures: $(BUILD)/4_cts.odb $(BUILD)/6_final.gds
 	env PICTURE_DB=$(BUILD)/4_cts.odb PICTURE_BOXES=$(BUILD)/4_cts.boxes \
 	  openroad -exit -no_init flow/cell_boxes.tcl > $(BUILD)/logs/pictures.log 2>&1
-	$(PYTHON_EXE) flow/picture.py cells $(BUILD)/4_cts.boxes runs/placed.png
-	$(PYTHON_EXE) flow/picture.py metal $(BUILD)/6_final.gds runs/routed.png \
+	$(PYTHON_EXE) flow/picture.py cells $(BUILD)/4_cts.boxes runs/$(PICTURES)placed.png
+	$(PYTHON_EXE) flow/picture.py metal $(BUILD)/6_final.gds runs/$(PICTURES)routed.png \
 	  $(BUILD)/klayout.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 # The whole sign-off run on the final layout, both modes and every
@@ -186,11 +236,32 @@ ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
 
-signoff: $(BUILD)/6_final.gds
+SIGNOFF_RUN := $(if $(filter base,$(OUTLINE)),full,full-$(OUTLINE))
+
+# Both outlines. The narrow one starts from the base's global placement
+# and is built beside the rest of the base, on its own threads. Its pins
+# are then held to the base's final ones. Each outline is judged even
+# when the other fails.
+signoff:
+	@$(MAKE) OUTLINE=base $(BASE_BUILD)/3_1_global.odb
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) OUTLINE=base signoff-outline > build/signoff/make_base.log 2>&1 & base=$$!; \
+	$(MAKE) OUTLINE=narrow build/narrow/6_final.gds || status=1; \
+	wait $$base || status=1; \
+	cat build/signoff/make_base.log; \
+	$(MAKE) OUTLINE=narrow signoff-outline || status=1; \
+	exit $$status
+
+# One outline: its views, the whole sign-off run, the project's checks,
+# and for the narrow outline its pins held to the base's and the pin
+# report of both
+signoff-outline: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/$(BLOCK).toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/$(BLOCK).toml -D outline=$(OUTLINE) -j 8 --out build/signoff/$(SIGNOFF_RUN) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) -k checks CHECKS_DB=$(BUILD)/6_final.odb || status=1; \
 	else echo "project checks: scripts/checks.mk is missing, so they did not run"; status=1; fi; \
+	if [ "$(OUTLINE)" != base ]; then $(MAKE) check-pins pin-report || status=1; fi; \
 	exit $$status
 
 # Murphi models, outside CI

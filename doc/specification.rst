@@ -762,7 +762,30 @@ The chip's bump plan is not yet fixed, so the static IR analysis assumes a regul
      - 37, 87
      - 8
 
-VSS has fewer bumps than VDD because the 25 um offset puts its third row at 137 um, beyond the 124.2 um die. They change only with the chip's supply plan, never to meet the drop limit. ``doc/integration.rst`` states them for the chip's owner.
+VSS has fewer bumps than VDD because the 25 um offset puts its third row at 137 um, beyond the 124.2 um die. The narrow die ends at 167.616 um, so the VSS column at 178.96 um lies beyond it, and its analysis has 12 VDD and 6 VSS bumps (``signoff/outline_narrow.toml``). The VDD pads at 160.96 um overhang its east edge by 1.3 um and still sit over its M9 straps. They change only with the chip's supply plan, never to meet the drop limit. ``doc/integration.rst`` states them for the chip's owner.
+
+Narrow outline
+~~~~~~~~~~~~~~
+
+The narrow outline is built with ``make OUTLINE=narrow`` in ``build/narrow`` (``make signoff`` builds it beside the base), from the base's globally placed database (``build/flow/3_1_global.odb``). That database holds the scan flops, the eight stitched chains and the pins, and the narrow flow synthesises, swaps and stitches nothing again. Its floorplan removes the base's taps, grid and cell places, draws the new outline, places the east half's SRAMs and moves the east pins, and then adds taps and the grid as the base does. Global placement leaves the chains as they are, and the stages from placement repair on are the base's.
+
+The core keeps the base's height and its west, south and north edges. The base's cells and macros (10,979 um2, 50.84% of its core) over 0.56 give a width of 163.546 um, which is rounded down to 378 track pitches, 163.296 um, because 379 would put the die over its 20,850 um2. The die is then 167.616 x 124.2 um (20,817.9 um2), 16.848 um narrower than the base. ``make OUTLINE=narrow check-utilisation`` measures 56.25% on the narrow floorplan, a little above the 56.08% of these figures, because the base's timing-driven global placement has already resized some cells (3,285.9 um2 of cells against 3,254.6 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+   * - west, north gap
+     - flow table, north pins, APB bridge and root gates, as in the base
+   * - centre
+     - sum banks SB0 and SB1 at 132.144 um, pins west, 3 um east of their base place, which widens the north gap and the coalescing file's rows
+   * - east edge
+     - parameter banks PB0 and PB1 at 142.56 um, 2 um east of the sum banks, pins east in a 6 um channel against the core edge
+   * - middle band, east end
+     - sweep, divider, multiplier and output queue, beside the allowance pins and the end of the parameter banks' channel
+
+The east strip that held the sweep in the base is gone, so those units move into the east end of the middle band. The parameter banks' channel runs along the east edge and opens onto it. East pins move 16.848 um west with the edge and keep their layer, heights and order. Every other pin keeps its shape exactly, which ``make check-pins`` compares against the base's final database.
 
 Scan
 ----

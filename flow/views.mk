@@ -4,7 +4,7 @@
 # final database of another outline.
 
 VIEWS_DB ?= $(BUILD)/6_final.odb
-VIEWS ?= build/views
+VIEWS ?= $(BUILD)/views
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS) VIEWS_SPEF=$(VIEWS)/$(BLOCK).spef
@@ -13,9 +13,15 @@ VIEWS_FILES := $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).v \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(BLOCK).$(mode).sdc) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(BLOCK)_func_$(corner).lib $(VIEWS)/$(BLOCK)_$(corner).spef)
 
-.PHONY: views pin-report check-pins
+.PHONY: views views-commit pin-report check-pins
 
 views: $(VIEWS)/views_check.txt
+
+# The abstract and the timing models are committed under views/, one
+# folder for each outline, and sign-off holds them to the rebuilt ones
+views-commit: $(VIEWS)/views_check.txt
+	mkdir -p views/$(OUTLINE)
+	cp $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(BLOCK)_func_$(corner).lib) views/$(OUTLINE)/
 
 # Parasitics by the flow's own extraction, in a session of their own
 $(VIEWS)/extract.key: $(VIEWS_DB) FORCE
@@ -59,7 +65,7 @@ $(VIEWS)/views_check.txt: $(VIEWS_FILES) flow/views_check.tcl flow/views_pins.tc
 # Pins of two final databases side by side, and the narrow outline's
 # pins held to the base's
 PINS_BASE_DB ?= $(BUILD)/6_final.odb
-PINS_REPORT ?= $(VIEWS)/pins.csv
+PINS_REPORT ?= runs/pins.csv
 
 pin-report:
 	@test -n "$(PINS_NARROW_DB)" || { echo "pin-report: name the narrow outline's final database in PINS_NARROW_DB"; exit 1; }
@@ -71,4 +77,4 @@ pin-report:
 check-pins:
 	@test -n "$(PINS_NARROW_DB)" || { echo "check-pins: FAIL, name the narrow outline's final database in PINS_NARROW_DB"; exit 1; }
 	@env PINS_BASE=$(PINS_BASE_DB) PINS_NARROW=$(PINS_NARROW_DB) \
-	  scripts/run_check.sh pins build/checks/pins.log openroad -exit -no_init scripts/compare_pins.tcl
+	  scripts/run_check.sh pins $(CHECKS_OUT)/pins.log openroad -exit -no_init scripts/compare_pins.tcl

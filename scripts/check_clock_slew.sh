@@ -5,7 +5,7 @@ set -u
 failed=0
 for mode in func shift; do
   for corner in slow typical fast; do
-    log=build/checks/clock_slew_${mode}_$corner.log
+    log=${CHECKS_OUT:-build/checks}/clock_slew_${mode}_$corner.log
     env CLOCK_MODE=$mode CLOCK_CORNER=$corner openroad -exit -no_init scripts/check_clock_slew.tcl > $log 2>&1
     status=$?
     grep "^check-clock-slew:" $log
@@ -22,7 +22,7 @@ if [ $failed -ne 0 ]; then
   echo "check-clock-slew: FAIL, see the lines above"
   exit 1
 fi
-if grep -q "no -clock_path limit" build/checks/clock_slew_*.log; then
+if grep -q "no -clock_path limit" ${CHECKS_OUT:-build/checks}/clock_slew_*.log; then
   echo "check-clock-slew: PASS, measured in both modes at three corners, where the SDC sets no -clock_path limit nothing is judged"
 else
   echo "check-clock-slew: PASS, every clock-tree pin within the SDC's -clock_path limit in both modes at three corners"

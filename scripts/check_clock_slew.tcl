@@ -51,7 +51,7 @@ foreach clock $clocks {
 
 set clock_tree_built 1
 read_sdc $sdc
-set parasitics [load_parasitics build/checks/clock_slew_${mode}_$corner.spef]
+set parasitics [load_parasitics $::checks_out/clock_slew_${mode}_$corner.spef]
 
 # Worst slew over the buffers, gates and clock pins of each clock, held to
 # the tightest limit that names the clock

@@ -4,13 +4,13 @@ set -u
 
 failed=0
 for corner in slow fast; do
-  env CLOCK_CORNER=$corner openroad -exit -no_init scripts/check_clock_tree.tcl > build/checks/clock_tree_$corner.log 2>&1
+  env CLOCK_CORNER=$corner openroad -exit -no_init scripts/check_clock_tree.tcl > ${CHECKS_OUT:-build/checks}/clock_tree_$corner.log 2>&1
   status=$?
-  grep "^check-clock-tree:" build/checks/clock_tree_$corner.log
-  if [ $status -ne 0 ] || ! grep -q "^check-clock-tree: $corner corner passes" build/checks/clock_tree_$corner.log; then
+  grep "^check-clock-tree:" ${CHECKS_OUT:-build/checks}/clock_tree_$corner.log
+  if [ $status -ne 0 ] || ! grep -q "^check-clock-tree: $corner corner passes" ${CHECKS_OUT:-build/checks}/clock_tree_$corner.log; then
     failed=1
     # Without a tree the other corner has nothing more to say
-    if grep -q "no clock tree" build/checks/clock_tree_$corner.log; then
+    if grep -q "no clock tree" ${CHECKS_OUT:-build/checks}/clock_tree_$corner.log; then
       break
     fi
   fi

@@ -26,7 +26,7 @@ foreach clock $clocks {
 
 set clock_tree_built 1
 read_sdc constraints/hosta_tra.func.sdc
-set parasitics [load_parasitics build/checks/clock_tree_$corner.spef]
+set parasitics [load_parasitics $::checks_out/clock_tree_$corner.spef]
 puts "check-clock-tree: $::env(CHECK_DB), func mode, $corner corner, parasitics $parasitics"
 
 # Late arrival of the rising clock edge at each sink, from the clock

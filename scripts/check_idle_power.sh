@@ -5,7 +5,7 @@ set -u
 
 db=${CHECK_DB:?}
 limit=${IDLE_POWER_MAX_PCT:?}
-work=${CHECK_WORK:-build/checks/power}
+work=${CHECK_WORK:-${CHECKS_OUT:-build/checks}/power}
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 fail() {

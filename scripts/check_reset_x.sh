@@ -3,7 +3,7 @@
 set -u
 
 rtl=${CHECK_RTL:?}
-work=${CHECK_WORK:-build/checks/reset_x}
+work=${CHECK_WORK:-${CHECKS_OUT:-build/checks}/reset_x}
 
 fail() {
   echo "check-reset-x: FAIL, $*"

@@ -4,7 +4,7 @@ set -u
 
 db=${CHECK_DB:?}
 chain_file=${SCAN_CHAINS:?}
-work=${CHECK_WORK:-build/checks/scan_shift}
+work=${CHECK_WORK:-${CHECKS_OUT:-build/checks}/scan_shift}
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 fail() {

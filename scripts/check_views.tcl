@@ -7,6 +7,9 @@ set_thread_count 4
 suppress_message STA 1212
 suppress_message ORD 2056
 
+# Folder of the checks' logs and work files, one for each outline
+set ::checks_out [expr {[info exists ::env(CHECKS_OUT)] ? $::env(CHECKS_OUT) : "build/checks"}]
+
 # Libraries of one corner, with the RVT buffer that the SDC names as the
 # port driver and the macros' typical views
 proc corner_libs {corner} {

@@ -10,6 +10,9 @@ CHECKS_FLOORPLAN_DB ?= build/flow/2_floorplan.odb
 CHECKS_SCAN_CHAINS ?= build/flow/scan_chains.txt
 CHECKS_RTL ?= rtl
 
+# Logs and work files
+export CHECKS_OUT ?= build/checks
+
 # Limits
 UTILISATION_TARGET ?= 51
 SLVT_MAX_PCT ?= 28
@@ -17,7 +20,7 @@ IDLE_POWER_MAX_PCT ?= 15
 CLOCK_SKEW_MAX_PCT ?= 5
 CLOCK_LATENCY_MAX_PCT ?= 30
 
-RUN_CHECK = scripts/run_check.sh $(1) build/checks/$(1).log
+RUN_CHECK = scripts/run_check.sh $(1) $(CHECKS_OUT)/$(1).log
 
 .PHONY: checks check-utilisation check-slvt check-idle-power check-reset-x \
   check-scan-shift check-clock-tree check-clock-slew

@@ -8,7 +8,7 @@ foreach lib [corner_libs typical] {
 }
 open_database idle-power $::env(CHECK_DB)
 read_sdc constraints/hosta_tra.func.sdc
-set parasitics [load_parasitics build/checks/power/parasitics.spef]
+set parasitics [load_parasitics $::checks_out/power/parasitics.spef]
 
 # design_power gives internal, switching, leakage and total for the whole
 # design, then for the sequential, combinational, clock, macro and pad

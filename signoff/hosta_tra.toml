@@ -1,14 +1,16 @@
-include = ["signoff/hosta_tra.limits.toml", "signoff/outline_$outline.limits.toml"]
+include = ["signoff/hosta_tra.limits.toml", "signoff/outline_$outline.limits.toml", "signoff/outline_$outline.toml"]
 name = "hosta_tra-$outline"
 design = "design.json"
 
+# The outline's own file sets its build folder
 [vars]
 outline = "base"
 
+# Every outline has the base's synthesis
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # kit SRAMs
 [[macro]]
@@ -77,35 +79,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and scan_out is rewired to the chains"
 
-# Power and static drop from the workload run. Each rail is fed at its
-# bumps, 16 um pads on a 43.2 by 50 um array, the VSS array offset from
-# the VDD one by half a pitch. A bump is three points along the M9 strap
-# under its pad.
-[power]
-sources.VDD = [
-  ["M9", 31.36, 6.0], ["M9", 31.36, 12.0], ["M9", 31.36, 18.0],
-  ["M9", 74.56, 6.0], ["M9", 74.56, 12.0], ["M9", 74.56, 18.0],
-  ["M9", 117.76, 6.0], ["M9", 117.76, 12.0], ["M9", 117.76, 18.0],
-  ["M9", 160.96, 6.0], ["M9", 160.96, 12.0], ["M9", 160.96, 18.0],
-  ["M9", 31.36, 56.0], ["M9", 31.36, 62.0], ["M9", 31.36, 68.0],
-  ["M9", 74.56, 56.0], ["M9", 74.56, 62.0], ["M9", 74.56, 68.0],
-  ["M9", 117.76, 56.0], ["M9", 117.76, 62.0], ["M9", 117.76, 68.0],
-  ["M9", 160.96, 56.0], ["M9", 160.96, 62.0], ["M9", 160.96, 68.0],
-  ["M9", 31.36, 106.0], ["M9", 31.36, 112.0], ["M9", 31.36, 118.0],
-  ["M9", 74.56, 106.0], ["M9", 74.56, 112.0], ["M9", 74.56, 118.0],
-  ["M9", 117.76, 106.0], ["M9", 117.76, 112.0], ["M9", 117.76, 118.0],
-  ["M9", 160.96, 106.0], ["M9", 160.96, 112.0], ["M9", 160.96, 118.0],
-]
-sources.VSS = [
-  ["M9", 49.36, 31.0], ["M9", 49.36, 37.0], ["M9", 49.36, 43.0],
-  ["M9", 92.56, 31.0], ["M9", 92.56, 37.0], ["M9", 92.56, 43.0],
-  ["M9", 135.76, 31.0], ["M9", 135.76, 37.0], ["M9", 135.76, 43.0],
-  ["M9", 178.96, 31.0], ["M9", 178.96, 37.0], ["M9", 178.96, 43.0],
-  ["M9", 49.36, 81.0], ["M9", 49.36, 87.0], ["M9", 49.36, 93.0],
-  ["M9", 92.56, 81.0], ["M9", 92.56, 87.0], ["M9", 92.56, 93.0],
-  ["M9", 135.76, 81.0], ["M9", 135.76, 87.0], ["M9", 135.76, 93.0],
-  ["M9", 178.96, 81.0], ["M9", 178.96, 87.0], ["M9", 178.96, 93.0],
-]
+# Power and static drop: the supply sources over each outline are in
+# signoff/outline_$outline.toml
 
 # Faults of the project's own checks (scripts/checks.mk). Each build
 # damages the check's default input in the copy, so the paths follow
@@ -113,47 +88,47 @@ sources.VSS = [
 
 [[fault]]
 name = "outline_shrunk"
-build = "tests/checks/make_bad_inputs.sh utilisation build/flow/2_floorplan.odb build/flow/2_floorplan.odb"
-command = "make check-utilisation"
-says = "outside 51% +- 1"
+build = "tests/checks/make_bad_inputs.sh utilisation $build/2_floorplan.odb $build/2_floorplan.odb"
+command = "make OUTLINE=$outline check-utilisation"
+says = "FAIL, starting utilisation"
 
 [[fault]]
 name = "slvt_third"
-build = "tests/checks/make_bad_inputs.sh slvt build/flow/3_2_place.odb build/flow/3_2_place.odb"
-command = "make check-slvt"
+build = "tests/checks/make_bad_inputs.sh slvt $build/3_2_place.odb $build/3_2_place.odb"
+command = "make OUTLINE=$outline check-slvt"
 says = "more than 28%"
 
 [[fault]]
 name = "free_running_flops"
-build = "tests/checks/make_bad_inputs.sh free_running build/flow/3_2_place.odb build/flow/3_2_place.odb"
-command = "make check-idle-power"
+build = "tests/checks/make_bad_inputs.sh free_running $build/3_2_place.odb $build/3_2_place.odb"
+command = "make OUTLINE=$outline check-idle-power"
 says = "more than 15%"
 
 [[fault]]
 name = "lost_reset"
 build = "tests/checks/make_bad_inputs.sh reset rtl rtl"
-command = "make check-reset-x"
+command = "make OUTLINE=$outline check-reset-x"
 says = "are X or Z after reset"
 
 [[fault]]
 name = "scan_chain_cut"
-build = "tests/checks/make_bad_inputs.sh scan build/flow/3_2_place.odb build/flow/3_2_place.odb"
-command = "make check-scan-shift"
+build = "tests/checks/make_bad_inputs.sh scan $build/3_2_place.odb $build/3_2_place.odb"
+command = "make OUTLINE=$outline check-scan-shift"
 says = "a chain does not shift its pattern to scan_out"
 
 [[fault]]
 name = "clock_branch_delayed"
-build = "tests/checks/make_bad_inputs.sh clock_branch build/flow/6_final.odb build/flow/6_final.odb"
-command = "make check-clock-tree CHECKS_DB=build/flow/6_final.odb"
+build = "tests/checks/make_bad_inputs.sh clock_branch $build/6_final.odb $build/6_final.odb"
+command = "make OUTLINE=$outline check-clock-tree CHECKS_DB=$build/6_final.odb"
 says = "clk slow skew"
-needs = ["build/flow/6_final.odb"]
+needs = ["$build/6_final.odb"]
 
 [[fault]]
 name = "clock_branch_late"
-build = "tests/checks/make_bad_inputs.sh clock_branch build/flow/6_final.odb build/flow/6_final.odb"
-command = "make check-clock-tree CHECKS_DB=build/flow/6_final.odb"
+build = "tests/checks/make_bad_inputs.sh clock_branch $build/6_final.odb $build/6_final.odb"
+command = "make OUTLINE=$outline check-clock-tree CHECKS_DB=$build/6_final.odb"
 says = "clk slow insertion delay"
-needs = ["build/flow/6_final.odb"]
+needs = ["$build/6_final.odb"]
 
 # The sweep's fence after an abort cut to one cycle, below the sum banks'
 # latency, so that a demand of the aborted reallocation reaches the next

@@ -205,34 +205,80 @@ cells were placed. It was not found. The retry that the ECO keeps
 853 markers over three passes on that build, which was stopped. The
 closure's ECO did not meet the error.
 
+Slew after global route
+-----------------------
+
+The three fixes above left ``net1637`` over the limit, so the cause was
+looked for at global route, where the net's estimate had jumped. A copy of
+the global-route stage with a probe after each step, on the closure's tree
+database, read the net's worst pin and the pins over 256 ps (the limit
+less the 20% margin) in the ``shift`` mode at SS:
+
+==========================================  ================  ===============
+step                                        ``net1637``       pins over 256
+==========================================  ================  ===============
+first global route                          204.5 ps          350
+slew, setup and hold repair (in place)      204.5 ps          8
+incremental route of the repairs            302.8 ps          80
+every net routed again from the start       195.1 ps          51
+second round of repairs, incremental route  195.1 ps          0
+==========================================  ================  ===============
+
+The repairs themselves did not touch the net. The incremental route after
+1,832 hold buffers and the legalisation around them routed the net again
+with a detour, and the detailed router then followed that guide (378 ps
+once extracted). The global-route stage now routes every net again after
+the first round of repairs and runs a second, small round on that route:
+62 slew buffers with a 30% margin (the net's extracted slew was 1.25
+times its estimate), 121 hold buffers and 12 resized cells. The trial
+ended at +20.3 ps setup at SS and +19.1 ps hold at FF, and the stage in
+``make signoff`` at commit 1268b20 gave the same figures.
+
+Detailed route was clean after eight passes (7,917, 1,104, 745, 47, 5,
+2, 2, 0 markers, 64 minutes on ten threads). The ECO then found nothing to
+do: no pin over 288 ps, no setup or hold miss, and no net to route again,
+so the DRT-1231 question did not arise. Sign-off read the worst slew at
+267.4 ps (SS), against 329.9 ps before, and ``electrical`` failed only on
+the pending row that no longer had anything under it, which was removed.
+
 Final layout
 ------------
 
-The final layout comes from the closure flow: its stages up to the tree
-from commit 4cf5244 and its ECO from commit dbdb672, built in a clone of
-main (``make gds``), with ``signoff run --record`` and ``make checks`` on
-commit b5d3232, whose flow is the same. The first layout's figures are
-those of ``signoff.rst``.
+The final layout is the one that ``make signoff`` built at commit 1268b20
+(stages up to the tree from commit ef89afb, whose scripts for them are the
+same and whose content keys matched). That run ended in ``SIGNOFF FAIL``
+on one item alone, the pending slew row with nothing left under it. With
+the row removed and the base views committed, ``signoff run --record`` on
+the same layout at commit ad2bc4d gave ``SIGNOFF PASS`` (30 checks passed,
+``frozen``, ``antenna``, ``levels`` and ``record`` not applicable), and
+the own checks of that ``make signoff`` run all passed. The middle column
+is the previous closure build (commit b5d3232), the left one the first
+layout of ``signoff.rst``.
 
-==================================  ======================  ======================
-figure                              first layout            closure
-==================================  ======================  ======================
-setup, func, SS / TT / FF (ps)      -1.4 / +261.1 / +364.5  +15.1 / +265.4 / +387.3
-setup, shift, SS (ps)               +6,057                  +6,165
-hold, func, SS / TT / FF (ps)       +7.5 / +3.9 / +5.3      +33.3 / +22.4 / +11.9
-hold, shift, SS / TT / FF (ps)      +7.0 / +3.9 / +5.3      +17.8 / +15.0 / +11.9
-slew over 320 ps, SS / TT / FF      107 / 62 / 91 pins      6 / 6 / 9 pins, one net
-worst slew, SS / FF (ps)            357                     329.9 / 340.6
-register clock-pin slew, TT (ps)    76.0, 37 pins over 60   48.0
-clk skew, slow / fast (ps)          69.2 / 47.7             47.3 / 43.3
-clk insertion, slow / fast (ps)     379.0 / 229.0           301.4 / 193.7
-IR drop VDD / VSS                   1.66% / 3.47%           0.92% / 1.28%
-workload power                      35.3 mW                 35.5 mW
-standard-cell area                  3,894.9 um2             4,053.4 um2
-SLVT share                          1.19%                   1.13%
-idle power                          7.41%                   6.82%
-signoff verdict                     SIGNOFF OPEN (4)        SIGNOFF OPEN (1)
-==================================  ======================  ======================
+==================================  ======================  ======================  ======================
+figure                              first layout            closure, b5d3232        final, 1268b20
+==================================  ======================  ======================  ======================
+setup, func, SS / TT / FF (ps)      -1.4 / +261.1 / +364.5  +15.1 / +265.4 / +387.3  +17.0 / +265.9 / +382.9
+setup, shift, SS (ps)               +6,057                  +6,165                  +6,111
+hold, func, SS / TT / FF (ps)       +7.5 / +3.9 / +5.3      +33.3 / +22.4 / +11.9   +37.7 / +23.2 / +9.2
+hold, shift, SS / TT / FF (ps)      +7.0 / +3.9 / +5.3      +17.8 / +15.0 / +11.9   +17.1 / +15.8 / +9.2
+slew over 320 ps, SS / TT / FF      107 / 62 / 91 pins      6 / 6 / 9 pins, one net  none
+worst slew, SS / FF (ps)            357                     329.9 / 340.6           267.4 / 266.7
+register clock-pin slew, TT (ps)    76.0, 37 pins over 60   48.0                    48.4
+clk skew, slow / fast (ps)          69.2 / 47.7             47.3 / 43.3             48.2 / 43.0
+clk insertion, slow / fast (ps)     379.0 / 229.0           301.4 / 193.7           301.7 / 194.1
+IR drop VDD / VSS                   1.66% / 3.47%           0.92% / 1.28%           0.92% / 1.28%
+workload power                      35.3 mW                 35.5 mW                 35.5 mW
+standard-cell area                  3,894.9 um2             4,053.4 um2             4,079.4 um2
+SLVT share                          1.19%                   1.13%                   1.16%
+idle power                          7.41%                   6.82%                   6.82%
+signoff verdict                     SIGNOFF OPEN (4)        SIGNOFF OPEN (1)        SIGNOFF PASS
+==================================  ======================  ======================  ======================
 
-Not checked here: timing with the top level's flat view, and the narrow
-outline.
+The worst hold at FF (+9.2 ps, both modes) is the flow table's read
+enable into an SRAM's ``ce_in``, a path that the SRAM's typical-only view
+makes an estimate. The scan-stitched netlist that the narrow outline
+starts from is ``build/flow/3_1_global.odb`` of this build (commit
+ef89afb's scripts, unchanged since).
+
+Not checked here: timing with the top level's flat view.

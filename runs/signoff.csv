@@ -4,16 +4,16 @@ hosta_tra-base,bench_idle_end_ns,41461.4
 hosta_tra-base,bench_idle_start_ns,39239.4
 hosta_tra-base,bench_pass1_one_bank_cycles_per_100_updates,263.2
 hosta_tra-base,bench_realloc_cycles,2144
-hosta_tra-base,cell_area_um2,4053.39
+hosta_tra-base,cell_area_um2,4079.4
 hosta_tra-base,core_area_um2,21595.7
 hosta_tra-base,die_area_um2,22910.4
 hosta_tra-base,excepted_endpoints,186
 hosta_tra-base,exceptions,7
-hosta_tra-base,hold_slack_ns,0.011861
+hosta_tra-base,hold_slack_ns,0.009239
 hosta_tra-base,max_delays_ns,1.111
 hosta_tra-base,period_ns,1.111
-hosta_tra-base,power_mw,35.5088
-hosta_tra-base,setup_slack_ns,0.015131
+hosta_tra-base,power_mw,35.5086
+hosta_tra-base,setup_slack_ns,0.016977
 hosta_tra-base,synth_cells,21812
 hosta_tra-base,timed_endpoints,21485
-hosta_tra-base,wire_length_um,226654
+hosta_tra-base,wire_length_um,227096

@@ -60,6 +60,10 @@ ffc67ef    signoff     -1.4        -1.4     +3.9        --        0        clean
 4cf5244    5_2_route   --          --       --          --        0        after pass 6 (10)
 4cf5244    6_1_eco     +21.2       0        +7.9        --        0        after pass 4 (10)
 b5d3232    signoff     +15.1       0        +11.9       --        0        4,053.4 um2 (11)
+1268b20    5_1_grt     +20.3       0        +19.1       0         --       second route (12)
+1268b20    5_2_route   --          --       --          --        0        after pass 8 (12)
+1268b20    6_1_eco     +20.9       0        +9.9        --        0        nothing to repair (12)
+ad2bc4d    signoff     +17.0       0        +9.2        --        0        4,079.4 um2, PASS (13)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -89,3 +93,9 @@ worst of both modes at the fast corner.
 (11) ``signoff run --record`` on the final layout, whose ECO comes from
 commit dbdb672 (three slew drivers upsized, one hold buffer, clean after
 pass 4): setup at SS, hold the worst of every mode and corner.
+(12) ``make signoff`` on a clone of commit 1268b20: global route routes
+every net again after the first round of repairs and repairs a second
+time (``base_closure.rst``, "Slew after global route"). Stages up to the
+tree from commit ef89afb in the same folder, with the same content keys.
+(13) ``signoff run --record`` on that layout, with the stale pending row
+removed and the base views committed: ``SIGNOFF PASS``.

@@ -39,13 +39,14 @@ export THREADS ?= 8
 
 # Global and detailed route take ten for the base, which leaves room for
 # the bench and one small openroad run beside them. The narrow outline
-# routes beside the base in make signoff, on five.
+# routes beside the base in make signoff, on five, and its ECO comes
+# after the base's route, on ten.
 ifeq ($(OUTLINE),base)
 ROUTE_THREADS ?= 10
 ECO_THREADS := $(THREADS)
 else
 ROUTE_THREADS ?= 5
-ECO_THREADS := $(ROUTE_THREADS)
+ECO_THREADS := 10
 ECO_KEY := -value "threads $(ECO_THREADS)"
 endif
 

@@ -119,9 +119,13 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # At most eight passes, as the last markers are fixed slowly. The router
-# can stop with DRT-1231 (a pin without an access point) on a net that
-# the repair left alone. The nets of the pins that it names in this
-# stage's log then lose their wires too, and the route runs again.
+# can stop with DRT-1231 (a pin without an access point) on a pin that
+# the repair left alone, far from any new cell (the narrow outline's
+# ECO named u_coal_file.delta[1][98]/SE, 55 um from its one hold
+# buffer). Routing that pin's net again did not clear it, so the access
+# points are taken to be blocked by the wires of its neighbours. The nets
+# of every cell within a micron of the named pin's cell then lose their
+# wires too, and the route runs again.
 proc route_eco {} {
   detailed_route -output_drc $::out/6_1_eco_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 8 -verbose 1
@@ -137,13 +141,34 @@ if {[dict size $touched]} {
     close $log
     set cleared 0
     foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
-      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+      set box [$inst getBBox]
+      set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+      set x0 [expr {[$box xMin] - $reach}]
+      set y0 [expr {[$box yMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set y1 [expr {[$box yMax] + $reach}]
+      set nets {}
+      foreach neighbour [$block getInsts] {
+        set other [$neighbour getBBox]
+        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
       }
-      puts "eco: $name has no access point, net [$net getName] routed again"
+      dict for {net_name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+      puts "eco: $name has no access point, [dict size $nets] nets of the cells around it routed again"
     }
     if {!$cleared} {
       error "eco: DRT-1231, and no named net had wires left"

@@ -240,29 +240,26 @@ endif
 SIGNOFF_RUN := $(if $(filter base,$(OUTLINE)),full,full-$(OUTLINE))
 
 # Both outlines. The narrow one starts from the base's global placement
-# and is built beside the rest of the base, on its own threads. Its pins
-# are then held to the base's final ones. Each outline is judged even
-# when the other fails.
+# and is built and judged beside the rest of the base, on its own
+# threads. Its pins are held to the base's final ones at the end. Each
+# outline is judged even when the other fails.
 signoff:
 	@$(MAKE) OUTLINE=base $(BASE_BUILD)/3_1_global.odb
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) OUTLINE=base signoff-outline > build/signoff/make_base.log 2>&1 & base=$$!; \
-	$(MAKE) OUTLINE=narrow build/narrow/6_final.gds || status=1; \
+	$(MAKE) OUTLINE=narrow signoff-outline || status=1; \
 	wait $$base || status=1; \
 	cat build/signoff/make_base.log; \
-	$(MAKE) OUTLINE=narrow signoff-outline || status=1; \
+	$(MAKE) OUTLINE=narrow check-pins pin-report || status=1; \
 	exit $$status
 
-# One outline: its views, the whole sign-off run, the project's checks,
-# and for the narrow outline its pins held to the base's and the pin
-# report of both
+# One outline: its views, the whole sign-off run and the project's checks
 signoff-outline: $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/$(BLOCK).toml -D outline=$(OUTLINE) -j 8 --out build/signoff/$(SIGNOFF_RUN) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) -k checks CHECKS_DB=$(BUILD)/6_final.odb || status=1; \
 	else echo "project checks: scripts/checks.mk is missing, so they did not run"; status=1; fi; \
-	if [ "$(OUTLINE)" != base ]; then $(MAKE) check-pins pin-report || status=1; fi; \
 	exit $$status
 
 # Murphi models, outside CI

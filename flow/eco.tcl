@@ -92,28 +92,22 @@ foreach inst [$block getInsts] {
 
 # Nets named in the main route's last markers lose their wires too, so
 # that the router starts them afresh on their guides
-proc marker_nets {path} {
-  set block [ord::get_db_block]
-  set nets {}
-  set markers [open $path]
-  foreach line [split [read $markers] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          error "eco: marker net $name is not in the database"
-        }
-        dict set nets $name $net
+set markers [open $out/5_2_route_drc.rpt]
+foreach line [split [read $markers] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [split [string trim $sources]] {
+    if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: marker net $name is not in the database"
       }
+      dict set touched $name $net
     }
   }
-  close $markers
-  return $nets
 }
-set touched [dict merge $touched [marker_nets $out/5_2_route_drc.rpt]]
+close $markers
 
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -136,14 +130,13 @@ proc route_eco {} {
   detailed_route -output_drc $::out/6_1_eco_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 8 -verbose 1
 }
-proc route_until_access {} {
-  set block [ord::get_db_block]
+if {[dict size $touched]} {
   set attempt 0
   while {[catch route_eco message]} {
     if {![string match *DRT-1231* $message] || [incr attempt] > 2} {
       error $message
     }
-    set log [open $::out/logs/6_1_eco.log]
+    set log [open $out/logs/6_1_eco.log]
     set text [read $log]
     close $log
     set cleared 0
@@ -182,28 +175,6 @@ proc route_until_access {} {
     }
   }
 }
-
-# The route can also end with markers between clock nets and the supply
-# rails, on nets that it was not given: the narrow outline's left 261 of
-# them on M1 and M2 after eight passes, from 670 after the third. The
-# nets that those last markers name lose their wires once, and the route
-# runs again, so that they start afresh on their guides as in the main
-# route, which had left them clean.
-if {[dict size $touched]} {
-  route_until_access
-  set stuck [marker_nets $out/6_1_eco_drc.rpt]
-  if {[dict size $stuck]} {
-    dict for {name net} $stuck {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "eco: [dict size $stuck] nets named in the route's last markers routed again"
-    route_until_access
-  }
-}
-
 # Fill cells of every flavour in use, so that each gap gets the implant of
 # its neighbours
 set fillers {}

@@ -785,7 +785,7 @@ The core keeps the base's height and its west, south and north edges. The base's
    * - middle band, east end
      - sweep, divider, multiplier and output queue, beside the allowance pins and the end of the parameter banks' channel
 
-The east strip that held the sweep in the base is gone, so those units move into the east end of the middle band. The parameter banks' channel runs along the east edge and opens onto it. East pins move 16.848 um west with the edge and keep their layer, heights and order. Every other pin keeps its shape exactly, which ``make check-pins`` compares against the base's final database.
+The east strip that held the sweep in the base is gone, so those units move into the east end of the middle band. The parameter banks' channel runs along the east edge and opens onto it. East pins move 16.848 um west with the edge and keep their layer, heights and order. Every other pin keeps its shape exactly, which ``make OUTLINE=narrow check-pins`` compares against the base's final database.
 
 Scan
 ----

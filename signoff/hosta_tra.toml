@@ -91,18 +91,21 @@ name = "outline_shrunk"
 build = "tests/checks/make_bad_inputs.sh utilisation $build/2_floorplan.odb $build/2_floorplan.odb"
 command = "make OUTLINE=$outline check-utilisation"
 says = "FAIL, starting utilisation"
+needs = ["$build/2_floorplan.odb"]
 
 [[fault]]
 name = "slvt_third"
 build = "tests/checks/make_bad_inputs.sh slvt $build/3_2_place.odb $build/3_2_place.odb"
 command = "make OUTLINE=$outline check-slvt"
 says = "more than 28%"
+needs = ["$build/3_2_place.odb"]
 
 [[fault]]
 name = "free_running_flops"
 build = "tests/checks/make_bad_inputs.sh free_running $build/3_2_place.odb $build/3_2_place.odb"
 command = "make OUTLINE=$outline check-idle-power"
 says = "more than 15%"
+needs = ["$build/3_2_place.odb"]
 
 [[fault]]
 name = "lost_reset"
@@ -115,6 +118,7 @@ name = "scan_chain_cut"
 build = "tests/checks/make_bad_inputs.sh scan $build/3_2_place.odb $build/3_2_place.odb"
 command = "make OUTLINE=$outline check-scan-shift"
 says = "a chain does not shift its pattern to scan_out"
+needs = ["$build/3_2_place.odb", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name = "clock_branch_delayed"

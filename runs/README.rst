@@ -29,6 +29,11 @@ Records of the runs that decided something:
   sign-off failure, whose ECO route did not converge
 * `base_closure.rst <base_closure.rst>`_: the closure of the base outline,
   class by class, and the final sign-off run
+* `narrow.rst <narrow.rst>`_: the narrow outline from the frozen netlist,
+  against the base
+* `release.rst <release.rst>`_: the release runs of both outlines
+* `pins.csv <pins.csv>`_: every pin of both outlines (``make OUTLINE=narrow
+  pin-report``)
 
 The routed block (``make pictures``), signal metal only, with M2 blue,
 M3 red, M4 green, M5 orange, M6 purple and M7 cyan. The SRAMs are grey,
@@ -36,6 +41,12 @@ and the M8 and M9 supply straps are outlined in grey; the supplies on M1
 to M7 are left out:
 
 .. image:: routed.png
+
+The narrow outline after the tree and routed, drawn the same way:
+
+.. image:: narrow_placed.png
+
+.. image:: narrow_routed.png
 
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 commit     stage       setup WNS   TNS      hold WNS    overflow  DRC      cell area
@@ -64,6 +75,12 @@ b5d3232    signoff     +15.1       0        +11.9       --        0        4,053
 1268b20    5_2_route   --          --       --          --        0        after pass 8 (12)
 1268b20    6_1_eco     +20.9       0        +9.9        --        0        nothing to repair (12)
 ad2bc4d    signoff     +17.0       0        +9.2        --        0        4,079.4 um2, PASS (13)
+46a0ed1    3_2_place   +21.0       0        --          --        --       narrow (14)
+46a0ed1    4_cts       +10.5       0        +14.4       --        --       narrow (14)
+46a0ed1    5_1_grt     +9.9        0        +19.9       0         --       narrow (14)
+46a0ed1    5_2_route   --          --       --          --        0        narrow, pass 8 (14)
+6fa42af    6_1_eco     +23.8       0        +5.5        --        261      narrow (15)
+9ea845a    signoff     +20.6       0        +7.6        --        0        4,084.3 um2, narrow (16)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -99,3 +116,10 @@ time (``base_closure.rst``, "Slew after global route"). Stages up to the
 tree from commit ef89afb in the same folder, with the same content keys.
 (13) ``signoff run --record`` on that layout, with the stale pending row
 removed and the base views committed: ``SIGNOFF PASS``.
+(14) The narrow outline (``narrow.rst``), from the base's global placement
+at commit ef89afb, five threads for its routes. Its floorplan starts at
+56.25%.
+(15) Input timing on the flow's extraction, hold in the ``shift`` mode.
+The route ended with 261 markers of the clock nets' non-default rule,
+which sign-off's routing check, on the technology rules, did not find.
+(16) ``signoff run -D outline=narrow --record`` on that layout.

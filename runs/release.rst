@@ -9,13 +9,15 @@ layouts.
 =========  ==========  ===========================================  =============================
 outline    commit      layout                                       verdict
 =========  ==========  ===========================================  =============================
-base       4c83844     ``make signoff`` at 1268b20                  SIGNOFF PASS, 31 checks
+base       2662fee     ``make signoff`` at 1268b20                  SIGNOFF PASS, 31 checks
 narrow     2662fee     ``make OUTLINE=narrow``, ECO at 6fa42af      SIGNOFF PASS, 32 checks
 =========  ==========  ===========================================  =============================
 
-The base run's last lines::
+The base had passed a first release run at commit 4c83844 too, before
+four faults were given their ``needs``. The base run's last lines at
+2662fee::
 
-  PASS  faults       8 of 8 items passed, 508 s
+  PASS  faults       8 of 8 items passed, 365 s
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS hosta_tra-base: 31 passed; not applicable: frozen, antenna, levels
 

@@ -46,7 +46,7 @@ This is a flat block, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
 
-Release 1.0 is commit 2662fee. Its layouts are the base's from `make signoff` at commit 1268b20 and the narrow outline's from `make OUTLINE=narrow` (stages to fill at commit 46a0ed1, the ECO at commit 6fa42af). The release commit's flow gives the same content keys for every stage of both, so `make gds` and `make OUTLINE=narrow gds` on it rebuilt nothing. `signoff run --release` gave `SIGNOFF PASS` for `hosta_tra-base` at commit 4c83844 and `SIGNOFF PASS` for `hosta_tra-narrow` at the release commit (`runs/release.rst`). `signoff/pending` is empty.
+Release 1.0 is commit 2662fee. Its layouts are the base's from `make signoff` at commit 1268b20 and the narrow outline's from `make OUTLINE=narrow` (stages to fill at commit 46a0ed1, the ECO at commit 6fa42af). The release commit's flow gives the same content keys for every stage of both, so `make gds` and `make OUTLINE=narrow gds` on it rebuilt nothing. `signoff run --release` on the release commit gave `SIGNOFF PASS` for `hosta_tra-base` (31 checks) and for `hosta_tra-narrow` (32 checks) (`runs/release.rst`). `signoff/pending` is empty.
 
 `make signoff` was not run end to end on the release commit. The two outlines were built by the same targets in separate folders, the narrow one beside the base's route, and the whole `make signoff` (about three and a half hours) has been run only for the base, at commit 1268b20.
 
@@ -70,7 +70,7 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 * The RTL also holds a start while a parameter read is in the parameter banks; the specification names only writes.
 * The own `check-clock-slew` judges nothing, because the constraints set no `-clock_path` slew limit. Sign-off's `clocks` check holds register clock pins to 60 ps at TT. The clock-tree check has two planted faults (a delayed leaf branch, for skew and for insertion delay); the clock-slew check has none.
 * The LEF abstract lists the implant layers (LVTN, LVTP, SLVTN, SLVTP) among its obstructions, as OpenROAD's `write_abstract_lef` writes them.
-* The SRAMs have a typical timing view only, so every figure through an SRAM at SS and FF is an estimate; the worst hold at FF of both outlines is such a path.
+* The SRAMs have a typical timing view only, so every figure through an SRAM at SS and FF is an estimate; the base's worst hold at FF (+9.2 ps, the flow table's read enable into an SRAM) is such a path.
 
 ## Documents
 

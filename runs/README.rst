@@ -105,6 +105,8 @@ b32e431    signoff     +12.6       0        +0.3        --        12       4,145
 6408593    signoff     +14.8       0        +5.8        --        0        4,132.5 um2, narrow (18)
 7338187    signoff     +19.8       0        +13.3       --        0        base, PASS (19)
 7338187    signoff     +14.8       0        +5.8        --        0        narrow, PASS (19)
+8e308cc    signoff     +19.8       0        +13.3       --        0        base, PASS (20)
+8e308cc    signoff     +14.8       0        +5.8        --        0        narrow, PASS (20)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -159,3 +161,7 @@ the flow's own reports up to the ECO (the ECO row is its input timing);
 the sign-off rows give hold as the worst of every mode and corner. Both
 ECOs inserted one hold buffer and routed its two nets clean in one pass.
 (19) ``signoff run --record`` at commit 7338187 on the layouts of row (18).
+(20) ``make signoff`` on a clean clone of commit 8e308cc (release 1.0.1
+and its records), 2 h 09 min, rc 0: every stage repeated row (18)'s
+databases exactly, both outlines' own ``signoff run`` gave ``SIGNOFF
+PASS`` and every own check passed.

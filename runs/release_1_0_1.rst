@@ -298,6 +298,34 @@ release took 2 h 03 min. The thread count of every stage is fixed in the
 Makefile, so a build repeats exactly; the base and the first build of
 this release gave the same ``3_1_global.odb`` twice.
 
+The release commit, rebuilt
+---------------------------
+
+One more ``make signoff`` ran on a clean clone of commit 8e308cc (the
+release commit 0324892 and its records), with ``build/`` an empty link
+under ``/var/cache``, on 15 cores. It took 2 h 09 min and ended with rc 0:
+
+=============================  ==========================================
+Item                           Result
+=============================  ==========================================
+``hosta_tra-base``             ``SIGNOFF PASS``, 30 passed (``lock``,
+                               ``frozen``, ``antenna``, ``levels`` n/a)
+``hosta_tra-narrow``           ``SIGNOFF PASS``, 31 passed (``lock``,
+                               ``antenna``, ``levels`` n/a)
+own checks, both outlines      all seven pass
+narrow pin check               pass (42 west, 110 north, 42 east pins)
+main and ECO routes            0 markers on both outlines
+``6_final.odb``                md5 57e4aa94 (base) and 4b831357 (narrow),
+                               the same as the release build's
+``3_1_global.odb``             md5 76e89a25, release 1.0's
+=============================  ==========================================
+
+``lock`` is not applicable in a clone outside the project folder, where
+``../shared/lock`` does not exist. Every figure equals the release
+build's, so the tables above stand for both builds. The stage times
+differ by a few minutes (detailed route 41 min base and 48 min narrow,
+beside a functional ECO's trial run on the same machine).
+
 Not checked
 -----------
 

@@ -4,11 +4,11 @@ Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps th
 
 ![Narrow outline, routed, signal metal: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan; SRAMs in grey, and the M8 and M9 supply straps outlined in grey](runs/narrow_routed.png)
 
-**Release 1.0.1.** Both outlines are built by one `make signoff` from a clean checkout in about two hours, and the release build's layouts give `SIGNOFF PASS` in `signoff run --record` and `--release` for `hosta_tra-base` and `hosta_tra-narrow` (`runs/release_1_0_1.rst`). Every own check passes on both, the clock-slew check against a real limit (80 ps at SS on every pin of both trees), and the router's reports of both outlines' main and ECO routes end with no marker.
+**Release 1.0.1.** Both outlines are built by one `make signoff` from a clean checkout in about two hours, with `SIGNOFF PASS` for `hosta_tra-base` and `hosta_tra-narrow` in that run's own `signoff run` (clean clone of commit 8e308cc), and the same layouts give `SIGNOFF PASS` in `signoff run --record` and `--release` (`runs/release_1_0_1.rst`). Every own check passes on both, the clock-slew check against a real limit (80 ps at SS on every pin of both trees), and the router's reports of both outlines' main and ECO routes end with no marker.
 
 ## Targets and results
 
-Each figure names the run that gave it. Both outlines: `make signoff` on a clean clone of commit 6408593 with an empty build folder (the release build), its own checks, and `signoff run --record` at commit 7338187 on its layouts. The function figures are the same for both outlines (frozen RTL of commit c330bcc, bench of commit 558fcbb). `runs/README.rst` holds the table of layout runs.
+Each figure names the run that gave it. Both outlines: `make signoff` on a clean clone of commit 6408593 with an empty build folder (the release build), its own checks, and `signoff run --record` at commit 7338187 on its layouts. `make signoff` on a clean clone of commit 8e308cc rebuilt the same databases (same md5), passed every check and own check, and gave the same figures. The function figures are the same for both outlines (frozen RTL of commit c330bcc, bench of commit 558fcbb). `runs/README.rst` holds the table of layout runs.
 
 | Target | Limit | Base | Narrow | Run |
 |---|---|---|---|---|
@@ -56,7 +56,7 @@ Release 1.0.1 is commit 0324892. It changes no RTL and no stage before the clock
 * The scan enable's leaves hold at most 24 pins each, and its worst pin fell from 311 ps to 118 ps.
 * `make signoff` builds both outlines in about two hours (release 1.0's took more than five and a half): the router's work fell with the rule, and the two outlines route side by side on eight and seven threads. Each outline's own checks have their own folder.
 
-`signoff run --release` at commit 0324892 on the release build's layouts gave `SIGNOFF PASS` for `hosta_tra-base` (30 checks) and for `hosta_tra-narrow` (31 checks, `frozen` included).
+`signoff run --release` at commit 0324892 on the release build's layouts gave `SIGNOFF PASS` for `hosta_tra-base` (30 checks) and for `hosta_tra-narrow` (31 checks, `frozen` included). `make signoff` on a clean clone of commit 8e308cc (release 1.0.1 and its records) took 2 h 09 min and gave `SIGNOFF PASS` for both outlines in its own sign-off runs, with every own check passing and the release build's databases repeated exactly.
 
 Release 1.0 is commit 2662fee.
 
@@ -66,7 +66,6 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 
 ## Open items
 
-* The release build's own `signoff run` failed `rebuilt` (its views were committed after it, at commit 7338187) and the planted clock-slew fault, which was too weak and was strengthened at commit cc75dcc; `--record` and `--release` at the release commit judged the same layouts. `make signoff` has not been repeated on the release commit, whose stages all have the release build's content keys.
 * The cause of release 1.0's `DRT-1231` is inferred from the order of the router's messages, not traced; it has not come back in four ECO routes since the rule left M1 to M3.
 * The tree stage's slew estimate of the SRAM legs and of long trunk nets differs from extraction by up to 13 ps either way, so only the final check judges them. The narrow outline's clock skew at SS is 52.2 ps (limit 56) and its worst hold is +5.8 ps at FF.
 * An ECO's detailed route still walks the whole block, about ten minutes however small the change.

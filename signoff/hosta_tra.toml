@@ -1,14 +1,19 @@
-include = ["signoff/hosta_tra.limits.toml", "signoff/outline_$outline.limits.toml", "signoff/outline_$outline.toml"]
+include = ["signoff/hosta_tra.limits.toml", "signoff/outline_$limits.limits.toml", "signoff/outline_$outline.toml"]
 name = "hosta_tra-$outline"
-design = "design.json"
+design = "$design"
 
-# The outline's own file sets its build folder
+# The outline's own file sets its build folder. The ECO on the narrow
+# outline (-D outline=eco) keeps the narrow limits and takes the patched
+# RTL and its synthesis from build/eco.
 [vars]
 outline = "base"
+limits = "$outline"
+design = "design.json"
+synth = "build/flow/1_synth.v"
 
 # Every outline has the base's synthesis
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$synth"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
@@ -84,41 +89,42 @@ reason = "scan flops are swapped in and stitched after synthesis, and scan_out i
 
 # Faults of the project's own checks (scripts/checks.mk). Each build
 # damages the check's default input in the copy, so the paths follow
-# CHECKS_DB and CHECKS_FLOORPLAN_DB there.
+# CHECKS_DB, CHECKS_FLOORPLAN_DB, CHECKS_SCAN_CHAINS and CHECKS_RTL, which
+# each outline's file names.
 
 [[fault]]
 name = "outline_shrunk"
-build = "tests/checks/make_bad_inputs.sh utilisation $build/2_floorplan.odb $build/2_floorplan.odb"
+build = "tests/checks/make_bad_inputs.sh utilisation $floorplan $floorplan"
 command = "make OUTLINE=$outline check-utilisation"
 says = "FAIL, starting utilisation"
-needs = ["$build/2_floorplan.odb"]
+needs = ["$floorplan"]
 
 [[fault]]
 name = "slvt_third"
-build = "tests/checks/make_bad_inputs.sh slvt $build/3_2_place.odb $build/3_2_place.odb"
+build = "tests/checks/make_bad_inputs.sh slvt $placed $placed"
 command = "make OUTLINE=$outline check-slvt"
 says = "more than 28%"
-needs = ["$build/3_2_place.odb"]
+needs = ["$placed"]
 
 [[fault]]
 name = "free_running_flops"
-build = "tests/checks/make_bad_inputs.sh free_running $build/3_2_place.odb $build/3_2_place.odb"
+build = "tests/checks/make_bad_inputs.sh free_running $placed $placed"
 command = "make OUTLINE=$outline check-idle-power"
 says = "more than 15%"
-needs = ["$build/3_2_place.odb"]
+needs = ["$placed"]
 
 [[fault]]
 name = "lost_reset"
-build = "tests/checks/make_bad_inputs.sh reset rtl rtl"
+build = "tests/checks/make_bad_inputs.sh reset $rtl $rtl"
 command = "make OUTLINE=$outline check-reset-x"
 says = "are X or Z after reset"
 
 [[fault]]
 name = "scan_chain_cut"
-build = "tests/checks/make_bad_inputs.sh scan $build/3_2_place.odb $build/3_2_place.odb"
+build = "env SCAN_CHAINS=$chains tests/checks/make_bad_inputs.sh scan $placed $placed"
 command = "make OUTLINE=$outline check-scan-shift"
 says = "a chain does not shift its pattern to scan_out"
-needs = ["$build/3_2_place.odb", "build/flow/scan_chains.txt"]
+needs = ["$placed", "$chains"]
 
 [[fault]]
 name = "clock_branch_delayed"

@@ -3,6 +3,12 @@
 [vars]
 build = "build/flow"
 
+# Inputs of the own checks, which their faults damage
+floorplan = "build/flow/2_floorplan.odb"
+placed = "build/flow/3_2_place.odb"
+chains = "build/flow/scan_chains.txt"
+rtl = "rtl"
+
 # Power and static drop from the workload run. Each rail is fed at the
 # bumps over the base die, 16 um pads on a 43.2 by 50 um array, the VSS array offset from
 # the VDD one by half a pitch. A bump is three points along the M9 strap

@@ -28,7 +28,9 @@ switch $kind {
   }
   free_running {
     # Toggle flops on the ungated core clock, with no load, which add the
-    # same clock power to the idle window as to full load
+    # same clock power to the idle window as to full load. On a routed
+    # database 2,000 of them took idle power only to 11.7%, so there are
+    # 6,000.
     set root_gate NULL
     foreach inst [$block getInsts] {
       if {[string match ICGx4* [[$inst getMaster] getName]]} {
@@ -37,7 +39,7 @@ switch $kind {
     }
     set clock [[$root_gate findITerm CLK] getNet]
     set flop_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
-    for {set index 0} {$index < 2000} {incr index} {
+    for {set index 0} {$index < 6000} {incr index} {
       set flop [odb::dbInst_create $block $flop_master damage_toggle_$index]
       set toggle [odb::dbNet_create $block damage_toggle_net_$index]
       [$flop findITerm CLK] connect $clock

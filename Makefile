@@ -12,8 +12,20 @@ include flow/$(BLOCK).mk
 # database, whose scan-stitched netlist and pins it keeps.
 OUTLINE ?= base
 BASE_BUILD := build/flow
+NARROW_BUILD := build/narrow
 ifeq ($(OUTLINE),base)
 BUILD := $(BASE_BUILD)
+else ifeq ($(OUTLINE),eco)
+# The functional ECO of release 1.1, on the narrow outline's final
+# database. Its checks read the patched RTL and the grown scan chain.
+BUILD := build/eco
+CHECKS_DB ?= $(BUILD)/6_final.odb
+CHECKS_FLOORPLAN_DB ?= $(NARROW_BUILD)/2_floorplan.odb
+CHECKS_SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECKS_RTL ?= $(BUILD)/src/rtl
+PINS_BASE_DB ?= $(NARROW_BUILD)/6_final.odb
+PINS_NARROW_DB ?= $(BUILD)/6_final.odb
+UTILISATION_TARGET ?= 56
 else
 BUILD := build/$(OUTLINE)
 START_DB := $(BASE_BUILD)/3_1_global.odb
@@ -121,6 +133,7 @@ $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.key
 	$(call RUN,3_1_global,openroad -exit -no_init flow/place_frozen.tcl)
 endif
 
+ifneq ($(OUTLINE),eco)
 # Legal placement with timing repair
 $(BUILD)/3_2_place.key: $(BUILD)/3_1_global.odb FORCE
 	@$(STAMP) $@ -tool openroad $< flow/repair.tcl flow/modes.tcl $(SDC) $(OPEN)
@@ -180,6 +193,25 @@ eco-trial: $(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef
 	$(call RUN,6_1_eco_trial,env THREADS=$(ECO_THREADS) ECO_OUT=$(ECO_TRIAL) ECO_HOLD_MARGIN=20 openroad -exit -no_init flow/eco.tcl)
 	@grep -E "^eco:|Number of violations|RSZ-00(46|32)" $(BUILD)/logs/6_1_eco_trial.log
 
+else
+
+# Functional ECO: INT_STATUS and INT_ENABLE bit 6 on the narrow outline's
+# final database, timed on its parasitics. The narrow outline is built by
+# its own make.
+ECO_START := $(NARROW_BUILD)/6_final.odb
+$(ECO_START) $(NARROW_BUILD)/6_final.spef: FORCE
+	@$(MAKE) OUTLINE=narrow $(ECO_START)
+
+$(BUILD)/6_1_eco.key: $(ECO_START) $(NARROW_BUILD)/6_final.spef FORCE
+	@mkdir -p $(BUILD)
+	@$(STAMP) $@ -tool openroad $< $(NARROW_BUILD)/6_final.spef $(BASE_BUILD)/scan_chains.txt \
+	  eco/abort_interrupt.tcl flow/route_layers.tcl flow/slack.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
+	$(call RUN,6_1_eco,env THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_SPEF=$(NARROW_BUILD)/6_final.spef \
+	  ECO_CHAINS_IN=$(BASE_BUILD)/scan_chains.txt openroad -exit -no_init eco/abort_interrupt.tcl)
+endif
+
 # Final database, DEF and netlist
 $(BUILD)/6_final.key: $(BUILD)/6_1_eco.odb FORCE
 	@$(STAMP) $@ -tool openroad $< flow/final.tcl flow/slack.tcl flow/clock_report.tcl flow/modes.tcl $(SDC) $(OPEN)
@@ -227,16 +259,22 @@ ci:
 	signoff run signoff/$(BLOCK).toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	/usr/bin/python3 -m pytest -q tests/model
 	env BUILD=build/inside tb/inside.sh
+	$(MAKE) ci-eco
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml -j 6 --early $(BUILD)/3_1_global.odb --out build/signoff/ci-early
 
 # Pictures of the placed block, cells by kind, and of the routed one.
-# The narrow outline's have its name in front.
+# The narrow outline's have its name in front. The ECO has no placed
+# database of its own, so it gets the routed picture alone.
 PICTURES := $(if $(filter base,$(OUTLINE)),,$(OUTLINE)_)
+ifeq ($(OUTLINE),eco)
+pictures: $(BUILD)/6_final.gds
+else
 pictures: $(BUILD)/4_cts.odb $(BUILD)/6_final.gds
 	env PICTURE_DB=$(BUILD)/4_cts.odb PICTURE_BOXES=$(BUILD)/4_cts.boxes \
 	  openroad -exit -no_init flow/cell_boxes.tcl > $(BUILD)/logs/pictures.log 2>&1
 	$(PYTHON_EXE) flow/picture.py cells $(BUILD)/4_cts.boxes runs/$(PICTURES)placed.png
+endif
 	$(PYTHON_EXE) flow/picture.py metal $(BUILD)/6_final.gds runs/$(PICTURES)routed.png \
 	  $(BUILD)/klayout.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp
 
@@ -251,25 +289,39 @@ endif
 
 SIGNOFF_RUN := $(if $(filter base,$(OUTLINE)),full,full-$(OUTLINE))
 
-# Both outlines. The narrow one starts from the base's global placement
-# and is built and judged beside the rest of the base, on its own
-# threads. Its pins are held to the base's final ones at the end. Each
-# outline is judged even when the other fails.
+# Both outlines and the ECO. The narrow one starts from the base's global
+# placement and is built beside the rest of the base, on its own threads.
+# The ECO starts from its final database while it is judged. The narrow
+# outline's pins are held to the base's final ones, and the ECO's to the
+# narrow outline's. Each is judged even when another fails.
 signoff:
 	@$(MAKE) OUTLINE=base $(BASE_BUILD)/3_1_global.odb
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) OUTLINE=base signoff-outline > build/signoff/make_base.log 2>&1 & base=$$!; \
-	$(MAKE) OUTLINE=narrow signoff-outline || status=1; \
+	$(MAKE) OUTLINE=narrow $(NARROW_BUILD)/6_final.gds || status=1; \
+	$(MAKE) OUTLINE=narrow signoff-outline > build/signoff/make_narrow.log 2>&1 & narrow=$$!; \
+	$(MAKE) OUTLINE=eco signoff-outline || status=1; \
+	wait $$narrow || status=1; \
 	wait $$base || status=1; \
-	cat build/signoff/make_base.log; \
+	cat build/signoff/make_base.log build/signoff/make_narrow.log; \
 	$(MAKE) OUTLINE=narrow check-pins pin-report || status=1; \
+	$(MAKE) OUTLINE=eco check-pins || status=1; \
 	exit $$status
 
-# One outline: its views, the whole sign-off run and the project's checks
-signoff-outline: $(BUILD)/6_final.gds
+# One outline: its views, the whole sign-off run and the project's checks.
+# The ECO keeps the narrow limits and is judged against the patched RTL
+# and its synthesis.
+SIGNOFF_VARS := -D outline=$(OUTLINE)
+SIGNOFF_INPUTS := $(BUILD)/6_final.gds
+ifeq ($(OUTLINE),eco)
+SIGNOFF_VARS += -D limits=narrow -D design=build/eco/design.json -D synth=build/eco/synth/1_synth.v
+SIGNOFF_INPUTS += build/eco/design.json build/eco/synth/1_synth.v
+endif
+
+signoff-outline: $(SIGNOFF_INPUTS)
 	@status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/$(BLOCK).toml -D outline=$(OUTLINE) -j 8 --out build/signoff/$(SIGNOFF_RUN) || status=1; \
+	signoff run signoff/$(BLOCK).toml $(SIGNOFF_VARS) -j 8 --out build/signoff/$(SIGNOFF_RUN) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) -k checks CHECKS_DB=$(BUILD)/6_final.odb || status=1; \
 	else echo "project checks: scripts/checks.mk is missing, so they did not run"; status=1; fi; \
 	exit $$status
@@ -280,3 +332,5 @@ model:
 
 clean:
 	rm -rf $(BUILD)
+
+include eco/eco.mk

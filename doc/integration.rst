@@ -5,6 +5,13 @@ Hosta-TRA is one flat block on ASAP7, clocked at 900 MHz, with twelve single-por
 
 Both outlines are built by one ``make signoff`` and judged by the whole ``signoff run``. Release 1.0.1 gave ``SIGNOFF PASS`` for the base and for the narrow outline, which is built from the base's frozen netlist (``runs/release_1_0_1.rst``). Release 1.0's runs are in ``runs/release.rst``.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one interrupt bit, ``INT_STATUS.ABORTED`` (bit 6), with its enable in ``INT_ENABLE`` bit 6 (``doc/interface.rst``). It is made as a functional ECO on the narrow outline's routed database, and the base outline is not changed. Nothing changes at the ports. The pins, their order and places, the port budgets, the clocks, the resets and scan are those given on this page. ``irq`` keeps its pin and its path, through a ``tra_sync`` to ``pclk``, and rises for the new bit only while ``INT_ENABLE`` bit 6 is set, so software that leaves that bit at 0 sees the block as before.
+
+The views change. The ECO'd narrow outline has its own LEF abstract and Liberty models in ``views/eco/``, built from its final database as for the other outlines. A chip that takes release 1.1 uses those, and ``views/narrow/`` stays the view of release 1.0.1.
+
 Outlines
 --------
 
@@ -385,6 +392,8 @@ All functional flops are scan flops (``SDFHx1``), except the flops with an async
 
 The lengths come from ``build/flow/scan_chains.txt``, which ``flow/scan_chains.tcl`` writes at global placement and ``make check-scan-shift`` shifts a pattern through (8 chains, pass, in the README's table). ``SDFHx1`` has only an inverted output, and each stage inverts. A bit shifted through one of the 539-flop chains therefore comes out inverted, and one shifted through chain 0 comes out true.
 
+Release 1.1 adds the two flops of ``INT_STATUS`` and ``INT_ENABLE`` bit 6 to chain 2, between ``INT_ENABLE[1]`` and ``INT_STATUS[0]``, which are placed beside them. In the ECO'd narrow outline chain 2 is therefore 541 flops long, and the other chains keep the lengths above. The ECO writes the grown list to ``build/eco/scan_chains.txt``, and ``make OUTLINE=eco check-scan-shift`` shifts through it. A bit still comes out of chain 2 inverted, since its length stays odd.
+
 ``scan_en`` selects shift. It is also the test enable of all clock gates, and the gated domains are clocked while it is high. Each ``scan_out`` is the last flop of its chain ANDed with ``scan_en``, which keeps it low whenever ``scan_en`` is low. In functional use ``scan_en`` and ``scan_in`` must be held low, and the functional SDC holds them at 0.
 
 The ``shift`` mode (``constraints/hosta_tra.shift.sdc``) runs both clocks at 10 ns and times ``scan_en`` as an input, so both shift and capture paths are timed. On the base's final layout it met setup by 6,111 ps at SS and hold by 17.1, 15.8 and 9.2 ps at SS, TT and FF (``runs/base_closure.rst``).
@@ -485,7 +494,7 @@ Views
 
 The timing models are made from ``hosta_tra.func.model.sdc``, which is the functional SDC without ``set_driving_cell`` on ``clk`` and ``pclk``. With a driving cell on the clock ports, ``write_timing_model`` would fold that driver's delay into each arc. The ``func`` mode holds ``scan_en`` and ``scan_in`` at 0, and the models therefore carry no scan timing. Scan timing in the chip comes from the netlist, the SPEF and the ``shift`` SDC.
 
-``make views`` builds the set from the final database of the base, and ``make OUTLINE=narrow views`` from that of the narrow outline. It then reads each view back in a fresh session and fails on any difference. The LEF is compared with the final database (size, each pin shape and direction, obstructions on M1 to M7 and none on M8 or M9). Each SDC is read in a bare OpenSTA session with the netlist and the SS SPEF, and must give the flow's setup and hold slack within 0.15 ps without a warning. Each model must have clock-to-output arcs, and each of these must be faster at TT and FF than at SS. The LEF abstract and the three Liberty models of each outline are committed under ``views/base/`` and ``views/narrow/``. The other views are rebuilt from the final database.
+``make views`` builds the set from the final database of the base, and ``make OUTLINE=narrow views`` from that of the narrow outline. It then reads each view back in a fresh session and fails on any difference. The LEF is compared with the final database (size, each pin shape and direction, obstructions on M1 to M7 and none on M8 or M9). Each SDC is read in a bare OpenSTA session with the netlist and the SS SPEF, and must give the flow's setup and hold slack within 0.15 ps without a warning. Each model must have clock-to-output arcs, and each of these must be faster at TT and FF than at SS. The LEF abstract and the three Liberty models of each outline are committed under ``views/base/`` and ``views/narrow/``, and those of the ECO'd narrow outline of release 1.1 under ``views/eco/``. The other views are rebuilt from the final database.
 
 Estimates and open figures
 --------------------------

@@ -240,7 +240,7 @@ Each tenant's demand is taken from its sum at one clock edge of the first pass, 
 Abort
 -----
 
-Writing ``CTRL.ABORT`` with 1 ends a running reallocation at once. Words already queued for the output but not yet offered are discarded. A word already offered on ``alw_valid`` stays offered until it is taken. An aborted reallocation therefore ends without a ``last`` word, and its epoch is not used again. ``STATUS.ABORTED`` is set, and ``REMAINDER``, ``SHARE`` and ``STATUS.CONVERGED`` keep the values of the last completed reallocation. An abort with no reallocation running does nothing.
+Writing ``CTRL.ABORT`` with 1 ends a running reallocation at once. Words already queued for the output but not yet offered are discarded. A word already offered on ``alw_valid`` stays offered until it is taken. An aborted reallocation therefore ends without a ``last`` word, and its epoch is not used again. ``STATUS.ABORTED``, ``INT_STATUS.DONE`` and ``INT_STATUS.ABORTED`` are set, and ``REMAINDER``, ``SHARE`` and ``STATUS.CONVERGED`` keep the values of the last completed reallocation. An abort with no reallocation running does nothing.
 
 APB registers
 -------------
@@ -269,12 +269,12 @@ Every access is a standard APB4 transfer. ``apb_pready`` is low for a few ``pclk
      - ``INT_STATUS``
      - W1C
      - 0
-     - 0 ``ERR_INSTALL``, 1 ``ERR_UPDATE``, 2 ``ERR_REMOVE``, 3 ``ERR_OP``, 4 ``PARAM_DROP``, 5 ``DONE``
+     - 0 ``ERR_INSTALL``, 1 ``ERR_UPDATE``, 2 ``ERR_REMOVE``, 3 ``ERR_OP``, 4 ``PARAM_DROP``, 5 ``DONE``, 6 ``ABORTED`` (from release 1.1)
    * - 0x00C
      - ``INT_ENABLE``
      - RW
      - 0
-     - the bits of ``INT_STATUS``
+     - the bits of ``INT_STATUS``, bit 6 from release 1.1
    * - 0x010
      - ``ERR_COUNT``
      - RO, write clears
@@ -329,6 +329,8 @@ Every access is a standard APB4 transfer. ``apb_pready`` is low for a few ``pclk
 ``STATUS.BUSY`` is high from the start of a reallocation until its last word is taken or it is aborted. A reallocation completes when its last word is taken: ``REMAINDER``, ``SHARE``, ``STATUS.CONVERGED`` and ``INT_STATUS.DONE`` are updated then, and a pending parameter write is applied. ``STATUS.ABORTED`` is cleared at the next start. ``STATUS.EPOCH`` counts modulo 16.
 
 ``CTRL.START`` and ``CTRL.ABORT`` act only when byte 1 is strobed. Written together, the running reallocation is aborted and a new one is started. A start request that finds one already held is dropped. A held start begins as soon as the running reallocation completes or is aborted. ``INT_STATUS`` clears only the strobed bytes. A parameter write with no byte strobed still takes the pending register during a reallocation. ``STATUS.PENDING`` is high while a parameter write waits for the end of a reallocation. ``INT_STATUS.DONE`` is set when a reallocation completes or is aborted.
+
+``INT_STATUS.ABORTED`` is set when a running reallocation is aborted, whether ``CTRL.ABORT`` is written alone or together with ``CTRL.START``. It is set at the same ``clk`` edge as ``DONE``, so an abort sets both bits and a completion sets ``DONE`` alone. An abort with no reallocation running sets neither. An abort that meets the taking of the last word in one cycle counts as an abort. Both bits are set before the ``CTRL`` write that aborts completes, so a read that follows the write sees them. When the setting of ``ABORTED`` and a write that clears it meet in one ``clk`` cycle, the set wins and the bit stays set. A core reset clears ``INT_STATUS.ABORTED`` and ``INT_ENABLE`` bit 6, and an APB reset leaves both. Before release 1.1, bit 6 of both registers reads 0 and ignores writes.
 
 ``irq`` is high while any bit is set in both ``INT_STATUS`` and ``INT_ENABLE``. It follows the registers within a few ``pclk`` cycles, so software must read ``INT_STATUS`` after clearing a bit rather than rely on ``irq`` falling at once.
 

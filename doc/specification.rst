@@ -676,6 +676,8 @@ Register details
      - counted on their rising edge, so one error kind needs a low cycle between two errors, which the rule of one update every two cycles gives
    * - ``INT_STATUS.DONE``
      - set when ``STATUS.BUSY`` falls, for a completion or an abort
+   * - ``INT_STATUS.ABORTED`` (release 1.1, the ECO of ``eco/``)
+     - set when ``STATUS.BUSY`` falls while ``STATUS.ABORTED`` is set, at the same edge as ``DONE``. ``ABORTED`` is set at the abort's edge and a start clears it no earlier than two cycles after ``BUSY`` falls, so a start written with the abort still sets the bit
    * - ``STATUS.ABORTED``
      - set by an abort, cleared at the next start
    * - ``STATUS.START_HELD``

@@ -17,6 +17,24 @@ hosta_tra-base,setup_slack_ns,0.019798
 hosta_tra-base,synth_cells,21812
 hosta_tra-base,timed_endpoints,21485
 hosta_tra-base,wire_length_um,228778
+hosta_tra-eco,bench_cycles_per_100_updates,200
+hosta_tra-eco,bench_idle_end_ns,41461.4
+hosta_tra-eco,bench_idle_start_ns,39239.4
+hosta_tra-eco,bench_pass1_one_bank_cycles_per_100_updates,263.2
+hosta_tra-eco,bench_realloc_cycles,2144
+hosta_tra-eco,cell_area_um2,4134.76
+hosta_tra-eco,core_area_um2,19575.9
+hosta_tra-eco,die_area_um2,20817.9
+hosta_tra-eco,excepted_endpoints,186
+hosta_tra-eco,exceptions,7
+hosta_tra-eco,hold_slack_ns,0.0057
+hosta_tra-eco,max_delays_ns,1.111
+hosta_tra-eco,period_ns,1.111
+hosta_tra-eco,power_mw,35.6249
+hosta_tra-eco,setup_slack_ns,0.014845
+hosta_tra-eco,synth_cells,21686
+hosta_tra-eco,timed_endpoints,21495
+hosta_tra-eco,wire_length_um,237068
 hosta_tra-narrow,bench_cycles_per_100_updates,200
 hosta_tra-narrow,bench_idle_end_ns,41461.4
 hosta_tra-narrow,bench_idle_start_ns,39239.4

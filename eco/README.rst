@@ -1,0 +1,57 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds ``INT_STATUS.ABORTED`` (bit 6) and its enable, ``INT_ENABLE`` bit 6, to the narrow outline as a functional ECO on its routed database. The bit is set when a running reallocation is aborted and is cleared like the other bits. ``doc/interface.rst`` defines it. The RTL in ``rtl/`` stays frozen and the bench in ``tb/`` stays as released. The change to each is kept here as a patch, which make applies to a copy of the sources in ``build/eco/src``.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - ``rtl/tra_apb_regs.v``: ``int_status`` and ``int_enable`` seven bits wide, and bit 6 set where ``STATUS.BUSY`` falls with ``STATUS.ABORTED`` high
+   * - ``tb.patch``
+     - the bench's register model, the run ``abort_interrupt`` chained behind ``abort`` in ``design.json``, abort counts by pass in ``tb/tra_tb_inside.sv``, the cycle cases in ``tests/unit/apb_tb.sv``, and the reference model, its replay scenario and its tests
+   * - ``design_json.py``
+     - writes ``build/eco/design.json``, the copy's design file with its paths into the copy
+   * - ``eco.mk``
+     - the make targets below, included by the ``Makefile``
+   * - ``abort_interrupt.tcl``
+     - the layout change on the narrow outline's final database (``make OUTLINE=eco``)
+
+Both patches apply with ``patch -p1`` from the repository root, and make applies them with no fuzz.
+
+Make targets
+------------
+
+Each target is redone when the content of its inputs changes, and its logs are in ``build/eco/logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-src``
+     - ``build/eco/src`` holds copies of ``rtl``, ``tb``, ``tests``, ``model``, ``flow``, ``constraints`` and ``design.json`` with both patches applied and ``tests/cases/model_replay.hex`` written again by the patched model, and ``build/eco/design.json`` points into it
+   * - ``make eco-synth``
+     - ``build/eco/synth/1_synth.v``, the patched RTL synthesised by ``flow/synth.tcl`` inside the copy. It serves only as the reference of the ECO's equivalence check
+   * - ``make eco-bench``
+     - ``signoff run`` of ``design``, ``bench``, ``coverage`` and ``mutants`` on the patched sources (``build/signoff/eco-function``), ``tb/inside.sh``, the unit benches and the model's tests, all in the copy
+   * - ``make ci-eco``
+     - what CI runs for the ECO: the same sign-off checks (``build/signoff/ci-eco``), the unit benches and the model's tests
+
+The bench allows twelve runs and the design file already has twelve, so ``abort_interrupt`` runs behind ``abort`` in the run ``+test=abort,abort_interrupt``. It starts with a core reset and does not depend on what ran before it.
+
+What the benches reach
+----------------------
+
+The run ``abort_interrupt`` aborts in passes 1, 2 and 3 and in the output pass, aborts with a start held, writes ``START`` with ``ABORT`` while one runs and from idle, aborts with nothing running, and checks that a completion sets ``DONE`` alone. It clears the bit with and without the strobe of byte 0, gates ``irq`` with ``INT_ENABLE`` bit 6, and checks that an APB reset keeps the bit and a core reset clears both bits. The passes are told apart at the ports by the cycle budget of the specification, and ``tb/inside.sh`` prints where each abort landed (4, 2, 1 and 1 aborts in passes 1, 2, 3 and the output pass, and 2 with nothing running).
+
+An abort sets the bit two ``clk`` cycles after the core takes the ``CTRL`` write, and the write completes several ``pclk`` cycles later. The nearest read at the ports is therefore the one that follows the write, and the bench requires it to show ``DONE`` and ``ABORTED``. For the same reason no APB write can meet the setting of ``ABORTED``, so the rule that the set wins over a clear in one cycle cannot be reached from the ports, by the bench or by software. Two changes pass the port bench: a clear that wins, and a set one cycle late.
+
+``tests/unit/apb_tb.sv`` drives ``sweep_busy`` and ``aborted`` of ``tra_apb_regs`` directly. It checks the edge at which the bit is set and the edge at which ``irq_level`` follows, a read taken at the setting edge (it returns the value from before that edge), and a clear taken at the setting edge (the bit stays set). It fails on both changes above. The unit benches are not part of sign-off's bench, so ``coverage`` and ``mutants`` do not count them.
+
+An abort that meets the taking of the last word in one cycle counts as an abort. The port bench does not aim at that cycle.

@@ -265,10 +265,16 @@ ci:
 
 # Pictures of the placed block, cells by kind, and of the routed one.
 # The narrow outline's have its name in front. The ECO has no placed
-# database of its own, so it gets the routed picture alone.
+# database of its own, so it gets the routed picture and a detail of
+# the register block with its cells outlined in red.
 PICTURES := $(if $(filter base,$(OUTLINE)),,$(OUTLINE)_)
 ifeq ($(OUTLINE),eco)
 pictures: $(BUILD)/6_final.gds
+	env MARK_DB=$(BUILD)/6_final.odb MARK_FILE=$(BUILD)/eco_cells.txt \
+	  openroad -exit -no_init eco/cell_marks.tcl > $(BUILD)/logs/pictures.log 2>&1
+	env PICTURE_WINDOW="88 66 118 102" PICTURE_MARKS=$(BUILD)/eco_cells.txt \
+	  $(PYTHON_EXE) flow/picture.py metal $(BUILD)/6_final.gds runs/eco_detail.png \
+	  $(BUILD)/klayout.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp
 else
 pictures: $(BUILD)/4_cts.odb $(BUILD)/6_final.gds
 	env PICTURE_DB=$(BUILD)/4_cts.odb PICTURE_BOXES=$(BUILD)/4_cts.boxes \

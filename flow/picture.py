@@ -3,6 +3,9 @@
 #
 #   python3 flow/picture.py cells BOXES PICTURE.png
 #   python3 flow/picture.py metal GDS PICTURE.png TECHNOLOGY.lyt LAYERS.lyp
+#
+# PICTURE_WINDOW ("x0 y0 x1 y1", um) draws a part of the layout, and
+# PICTURE_MARKS names a file of such boxes to outline in red.
 
 import os
 import sys
@@ -134,8 +137,25 @@ else:
         view.insert_layer(view.end_layers(), strap)
     layout = source
 
+    # Cells to mark, one box a line in um, as red outlines over the rest
+    if os.environ.get("PICTURE_MARKS"):
+        marks = source.layer(1001, 0)
+        with open(os.environ["PICTURE_MARKS"]) as boxes:
+            for line in boxes:
+                top.shapes(marks).insert(db.DBox(*map(float, line.split())))
+        mark = lay.LayerPropertiesNode()
+        mark.source = "1001/0"
+        mark.frame_color = 0xff0000
+        mark.fill_color = 0xff0000
+        mark.dither_pattern = 1
+        mark.width = 2
+        mark.name = "marked"
+        view.insert_layer(view.end_layers(), mark)
+
 view.max_hier()
 box = layout.top_cell().dbbox()
+if os.environ.get("PICTURE_WINDOW"):
+    box = db.DBox(*map(float, os.environ["PICTURE_WINDOW"].split()))
 view.zoom_box(box)
 width = 1000
 height = int(width * box.height() / box.width())

@@ -107,6 +107,12 @@ b32e431    signoff     +12.6       0        +0.3        --        12       4,145
 7338187    signoff     +14.8       0        +5.8        --        0        narrow, PASS (19)
 8e308cc    signoff     +19.8       0        +13.3       --        0        base, PASS (20)
 8e308cc    signoff     +14.8       0        +5.8        --        0        narrow, PASS (20)
+68297a7    6_1_eco     --          --       --          --        0        ECO trial, 4 passes (21)
+68297a7    signoff     +14.8       0        +5.7        --        0        4,134.8 um2, ECO (21)
+68297a7    signoff     +19.8       0        +13.3       --        0        base, PASS (22)
+68297a7    signoff     +14.8       0        +5.8        --        0        narrow, PASS (22)
+68297a7    6_1_eco     --          --       --          --        0        ECO, 4 passes (22)
+68297a7    signoff     +14.8       0        +5.7        --        0        4,134.8 um2, ECO, PASS (22)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -165,3 +171,13 @@ ECOs inserted one hold buffer and routed its two nets clean in one pass.
 and its records), 2 h 09 min, rc 0: every stage repeated row (18)'s
 databases exactly, both outlines' own ``signoff run`` gave ``SIGNOFF
 PASS`` and every own check passed.
+(21) Release 1.1's ECO (``release_1_1.rst``) on the narrow final
+database of row (20), from the working copy that became commit 68297a7,
+eight threads, then the final stage, views and ``signoff run -D
+outline=eco --record``. Every check passed but the free-running fault,
+which was too weak on a routed database and was strengthened in that
+commit.
+(22) ``make signoff`` on a clean clone of commit 68297a7, 2 h 36 min, rc
+0: both outlines, with release 1.0.1's databases exactly, and the ECO,
+whose final database equals the trial's of row (21). Each of the three
+own ``signoff run`` gave ``SIGNOFF PASS`` and every own check passed.

@@ -11,11 +11,30 @@ layout change is ``eco/abort_interrupt.tcl``, the stage
 databases of both outlines are unchanged, so ``make`` still rebuilds
 release 1.0.1's.
 
-The figures below come from the ECO run on the narrow final database of
-the release 1.0.1 build (md5 4b831357 of ``6_final.odb``), with the
-stage's eight threads, followed by the flow's own final stage, views and
-``signoff run -D outline=eco --record``. A database rebuilt by
-``make signoff`` has the same content, so the ECO repeats it.
+The figures below come from ``make signoff`` on a clean clone of commit
+68297a7, with ``build/`` an empty link under ``/var/cache``, on 15 cores
+(2 h 36 min, rc 0). It built the base and the narrow outline with
+release 1.0.1's databases exactly (md5 57e4aa94 and 4b831357 of their
+``6_final.odb``), then the ECO on the narrow one, and judged all three:
+
+=========================  ============================================
+Item                       Result
+=========================  ============================================
+``hosta_tra-base``         ``SIGNOFF PASS``, 30 passed
+``hosta_tra-narrow``       ``SIGNOFF PASS``, 31 passed
+``hosta_tra-eco``          ``SIGNOFF PASS``, 31 passed, ``frozen``
+                           included
+own checks                 all seven pass on each of the three
+pin checks                 narrow against the base, and the ECO against
+                           the narrow outline: pass, no pin moved by
+                           the ECO
+=========================  ============================================
+
+``lock`` is not applicable in a clone outside the project folder. An
+earlier trial of the same stage on the release 1.0.1 build's narrow
+database, from the working copy that became 68297a7, gave the same
+final database (md5 00fd53b0) and every figure below. Its views and
+``--record`` rows are the committed ones.
 
 The logic
 ---------
@@ -96,15 +115,16 @@ then route them. The router's markers by pass::
 
   pass 0: 133    pass 1: 15    pass 2: 14    pass 3: 0
 
-The stage took 31 minutes beside two other routes. Sign-off's
+The stage took 29 minutes, beside the narrow outline's and the base's
+sign-off runs. Sign-off's
 ``frozen`` check counts 43 nets routed again, the 34 and nine that the
 router rerouted to clear its markers.
 
 Timing and the rest, before and after
 -------------------------------------
 
-``signoff run`` on the narrow outline (release 1.0.1 build) and on the
-ECO's layout. Slack in ps, worst in each mode and corner:
+``signoff run`` on the narrow outline and on the ECO in this build, each
+in its own run. Slack in ps, worst in each mode and corner:
 
 ==================  ==============  ==============
 Figure              Narrow          ECO
@@ -130,11 +150,12 @@ Every worst path is the one it was. The new paths are far from the
 limits: in the stage's own report before routing, the longest is
 ``access_rdata[6]`` at +511 ps of setup at SS.
 
-``signoff run --record`` on the ECO passed every check but one fault:
-the planted ``free_running_flops`` took idle power to 11.7% on the routed
-database, under the 15% limit, so the check passed on the damaged copy.
-``tests/checks/damage.tcl`` now adds 6,000 toggling flops in place of
-2,000, and a damaged copy of the ECO's final database then reads::
+In the trial, ``signoff run --record`` on the ECO passed every check but
+one fault: the planted ``free_running_flops`` took idle power to 11.7%
+on the routed database, under the 15% limit, so the check passed on the
+damaged copy. ``tests/checks/damage.tcl`` now adds 6,000 toggling flops
+in place of 2,000, and a damaged copy of the ECO's final database then
+reads::
 
   check-idle-power: FAIL, idle power 19.93% (standard cells 1.802 mW idle, 9.041 mW full load, pins annotated 100.0% and 100.0%), more than 15%
 

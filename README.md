@@ -1,47 +1,49 @@
 # Hosta-TRA
 
-Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps the exact sum of the congestion-control rates of each of 512 tenants' flows, and on every reallocation it gives each tenant its demand up to its cap plus a weighted water-filling share of the capacity that the caps leave unused. It is one flat block on ASAP7 at 900 MHz, with twelve single-port SRAMs (fakeram), a rate-update port on the west edge, an allowance port on the east edge and APB4 on the north edge. It is delivered in two outlines: the base outline for the first chip-level trial, and the narrow outline for tapeout, whose east edge is 16.848 um further west and which is built from the base's frozen, scan-stitched netlist.
+Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps the exact sum of the congestion-control rates of each of 512 tenants' flows, and on every reallocation it gives each tenant its demand up to its cap plus a weighted water-filling share of the capacity that the caps leave unused. It is one flat block on ASAP7 at 900 MHz, with twelve single-port SRAMs (fakeram), a rate-update port on the west edge, an allowance port on the east edge and APB4 on the north edge. It is delivered in two outlines: the base outline for the first chip-level trial, and the narrow outline for tapeout, whose east edge is 16.848 um further west and which is built from the base's frozen, scan-stitched netlist. Release 1.1 adds one interrupt bit, `INT_STATUS.ABORTED`, to the narrow outline by a functional ECO on its routed database.
 
 ![Narrow outline, routed, signal metal: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan; SRAMs in grey, and the M8 and M9 supply straps outlined in grey](runs/narrow_routed.png)
+
+**Release 1.1.** `make signoff` on a clean clone of commit 68297a7 builds both outlines and release 1.1's ECO on the narrow one, and its own sign-off runs give `SIGNOFF PASS` for `hosta_tra-base`, `hosta_tra-narrow` and `hosta_tra-eco`, with every own check passing and no pin moved by the ECO (`runs/release_1_1.rst`). The two outlines' databases are release 1.0.1's, exactly.
 
 **Release 1.0.1.** Both outlines are built by one `make signoff` from a clean checkout in about two hours, with `SIGNOFF PASS` for `hosta_tra-base` and `hosta_tra-narrow` in that run's own `signoff run` (clean clone of commit 8e308cc), and the same layouts give `SIGNOFF PASS` in `signoff run --record` and `--release` (`runs/release_1_0_1.rst`). Every own check passes on both, the clock-slew check against a real limit (80 ps at SS on every pin of both trees), and the router's reports of both outlines' main and ECO routes end with no marker.
 
 ## Targets and results
 
-Each figure names the run that gave it. Both outlines: `make signoff` on a clean clone of commit 6408593 with an empty build folder (the release build), its own checks, and `signoff run --record` at commit 7338187 on its layouts. `make signoff` on a clean clone of commit 8e308cc rebuilt the same databases (same md5), passed every check and own check, and gave the same figures. The function figures are the same for both outlines (frozen RTL of commit c330bcc, bench of commit 558fcbb). `runs/README.rst` holds the table of layout runs.
+Each figure names the run that gave it. Both outlines: `make signoff` on a clean clone of commit 6408593 with an empty build folder (the release build), its own checks, and `signoff run --record` at commit 7338187 on its layouts. `make signoff` on a clean clone of commit 8e308cc rebuilt the same databases (same md5), passed every check and own check, and gave the same figures. The function figures are the same for both outlines (frozen RTL of commit c330bcc, bench of commit 558fcbb). The ECO's column comes from `make signoff` on a clean clone of commit 68297a7 (`runs/release_1_1.rst`): its own `signoff run -D outline=eco` on the patched RTL and bench (`eco/`) and its own checks. `runs/README.rst` holds the table of layout runs.
 
-| Target | Limit | Base | Narrow | Run |
-|---|---|---|---|---|
-| Sustained update rate | at most 200 cycles per 100 updates | 200 | same RTL | `signoff run` (bench), `+test=workload` |
-| Longest reallocation | at most 2,600 cycles | 2,144 | same RTL | same |
-| One-bank stream in the first pass | stated in the specification (at most 300) | 263.2 | same RTL | `+test=coalesce` |
-| Bench runs | all pass | 12 of 12, and on both netlists | 12 of 12, and on both netlists | `signoff run` (bench, gatesim) |
-| Line and branch coverage | at least 90% | 99.5% and 98.8% | same RTL | `signoff run` (coverage) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same RTL | `signoff run` (mutants) |
-| Cell count | planned about 22,000 (see below) | 21,812 synthesised with 12 SRAMs | the base's netlist, frozen | `signoff run` (size, frozen) |
-| Frozen netlist | logic, ports and pin order of the base's scan-stitched netlist | (start; `3_1_global.odb` identical to release 1.0's) | 0 changes to logic, ports and pin order | `signoff run` (frozen) |
-| Starting utilisation | 51% base, 56% narrow | 50.84% | 56.25% | `make check-utilisation` |
-| Outline | die at most 22,911 um2 base, 20,850 um2 narrow (locked) | 184.464 x 124.2 um (22,910 um2) | 167.616 x 124.2 um (20,818 um2) | `signoff run` (goals) |
-| Pins | north, south, west unchanged; east moved with the edge, same order | (reference) | 194 signal pins checked: north, west in place (no south pins), 42 east pins 16.848 um west in order; pass | `make OUTLINE=narrow check-pins` |
-| Setup, `func` | 0 ps or better | +19.8 SS, +270.5 TT, +389.7 FF | +14.8 SS, +269.9 TT, +362.6 FF | `signoff run` (slack) |
-| Setup, `shift` | 0 ps or better | +6,692 SS | +6,608 SS | same |
-| Hold, `func` | 0 ps or better at SS, TT and FF | +41.3 SS, +25.5 TT, +15.3 FF | +27.8 SS, +11.9 TT, +5.8 FF | same |
-| Hold, `shift` | same | +15.4 SS, +16.8 TT, +13.3 FF | +18.5 SS, +11.9 TT, +5.8 FF | same |
-| Slew, capacitance | Liberty's 320 ps and the SDC's limits | met, worst slew 256.4 ps (SS) | met, worst slew 258.9 ps (SS), 284.2 ps (FF) | `signoff run` (electrical) |
-| Scan-enable slew | at most 288 ps (90% of Liberty's) at every corner | 73.9 ps SS, 67.1 TT, 64.3 FF | 117.5 ps SS, 109.2 TT, 105.6 FF | `runs/release_1_0_1.rst` ("Scan enable") |
-| Clock-path slew | at most 80 ps at SS, TT and FF (SDC, `-clock_path`), every pin of both trees | 61.2 SS, 56.9 TT, 54.9 FF | 72.8 SS, 68.9 TT, 67.0 FF | `make check-clock-slew` |
-| Clock-pin slew | at most 60 ps at TT (registers) | 37.4 ps | 45.1 ps | `signoff run` (clocks) |
-| Port-register skew | within 5% of the period | 12.5 ps on `clk` at SS | 25.3 ps | same |
-| Clock skew, SRAM pins included | at most 56 ps (5%) | 47.8 ps slow, 34.5 ps fast | 52.2 ps slow, 33.9 ps fast | `make check-clock-tree` |
-| Clock insertion delay | at most 333 ps (30%) | 293.3 ps slow, 181.4 ps fast | 301.1 ps slow, 186.3 ps fast | same |
-| SLVT share | at most 28% of cells | 1.28% | 1.20% | `make check-slvt` |
-| Idle power | at most 15% of full load | 6.83% | 6.80% | `make check-idle-power` |
-| Four-state reset | no control output unknown | pass | pass (same RTL) | `make check-reset-x` |
-| Scan shift | every chain shifts | 8 chains, pass | 8 chains, pass (the base's chains) | `make check-scan-shift` |
-| Static IR drop | 2.5% per rail | VDD 0.92%, VSS 1.28%, 35.5 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | `signoff run` (power, ir) |
-| Router markers | 0 after the main route and after the ECO's | 0 and 0 | 0 and 0 | `make signoff` (logs of 5_2_route and 6_1_eco) |
-| Routing, DRC, LVS, antennas | clean | clean (ASAP7 has no antenna rules) | clean | `signoff run` (routing, drc, lvs, antenna) |
-| Whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `runs/release_1_0_1.rst` |
+| Target | Limit | Base | Narrow | Narrow with the ECO (1.1) | Run |
+|---|---|---|---|---|---|
+| Sustained update rate | at most 200 cycles per 100 updates | 200 | same RTL | 200, patched RTL | `signoff run` (bench), `+test=workload` |
+| Longest reallocation | at most 2,600 cycles | 2,144 | same RTL | 2,144 | same |
+| One-bank stream in the first pass | stated in the specification (at most 300) | 263.2 | same RTL | 263.2 | `+test=coalesce` |
+| Bench runs | all pass | 12 of 12, and on both netlists | 12 of 12, and on both netlists | 12 of 12 on the patched RTL and the ECO's netlist (`abort_interrupt` added) | `signoff run` (bench, gatesim) |
+| Line and branch coverage | at least 90% | 99.5% and 98.8% | same RTL | 99.5% and 98.8% | `signoff run` (coverage) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same RTL | 28 of 30, 17 of 20 | `signoff run` (mutants) |
+| Cell count | planned about 22,000 (see below) | 21,812 synthesised with 12 SRAMs | the base's netlist, frozen | 21,686 synthesised from the patched RTL (the equivalence reference only) | `signoff run` (size, frozen) |
+| Frozen netlist | logic, ports and pin order of the base's scan-stitched netlist | (start; `3_1_global.odb` identical to release 1.0's) | 0 changes to logic, ports and pin order | 18 cells added; none removed, moved or resized; ports, pins, pin order, outline and clock tree kept | `signoff run` (frozen) |
+| Starting utilisation | 51% base, 56% narrow | 50.84% | 56.25% | 56.25% (the narrow floorplan) | `make check-utilisation` |
+| Outline | die at most 22,911 um2 base, 20,850 um2 narrow (locked) | 184.464 x 124.2 um (22,910 um2) | 167.616 x 124.2 um (20,818 um2) | the narrow outline's | `signoff run` (goals) |
+| Pins | north, south, west unchanged; east moved with the edge, same order | (reference) | 194 signal pins checked: north, west in place (no south pins), 42 east pins 16.848 um west in order; pass | no pin moved (against the narrow final database); pass | `make OUTLINE=narrow check-pins` |
+| Setup, `func` | 0 ps or better | +19.8 SS, +270.5 TT, +389.7 FF | +14.8 SS, +269.9 TT, +362.6 FF | +14.8 SS, +269.9 TT, +362.4 FF | `signoff run` (slack) |
+| Setup, `shift` | 0 ps or better | +6,692 SS | +6,608 SS | +6,608 SS | same |
+| Hold, `func` | 0 ps or better at SS, TT and FF | +41.3 SS, +25.5 TT, +15.3 FF | +27.8 SS, +11.9 TT, +5.8 FF | +26.3 SS, +13.6 TT, +5.7 FF | same |
+| Hold, `shift` | same | +15.4 SS, +16.8 TT, +13.3 FF | +18.5 SS, +11.9 TT, +5.8 FF | +18.5 SS, +13.6 TT, +5.7 FF | same |
+| Slew, capacitance | Liberty's 320 ps and the SDC's limits | met, worst slew 256.4 ps (SS) | met, worst slew 258.9 ps (SS), 284.2 ps (FF) | met, worst slew 259.1 ps (SS), 284.2 ps (FF) | `signoff run` (electrical) |
+| Scan-enable slew | at most 288 ps (90% of Liberty's) at every corner | 73.9 ps SS, 67.1 TT, 64.3 FF | 117.5 ps SS, 109.2 TT, 105.6 FF | 117.5 ps SS, 109.2 TT, 105.6 FF | `runs/release_1_0_1.rst` ("Scan enable") |
+| Clock-path slew | at most 80 ps at SS, TT and FF (SDC, `-clock_path`), every pin of both trees | 61.2 SS, 56.9 TT, 54.9 FF | 72.8 SS, 68.9 TT, 67.0 FF | 72.8 SS, 68.9 TT, 67.0 FF | `make check-clock-slew` |
+| Clock-pin slew | at most 60 ps at TT (registers) | 37.4 ps | 45.1 ps | 45.1 ps | `signoff run` (clocks) |
+| Port-register skew | within 5% of the period | 12.5 ps on `clk` at SS | 25.3 ps | 25.2 ps | same |
+| Clock skew, SRAM pins included | at most 56 ps (5%) | 47.8 ps slow, 34.5 ps fast | 52.2 ps slow, 33.9 ps fast | 52.2 ps slow, 33.9 ps fast | `make check-clock-tree` |
+| Clock insertion delay | at most 333 ps (30%) | 293.3 ps slow, 181.4 ps fast | 301.1 ps slow, 186.3 ps fast | 301.2 ps slow, 186.3 ps fast | same |
+| SLVT share | at most 28% of cells | 1.28% | 1.20% | 1.20% | `make check-slvt` |
+| Idle power | at most 15% of full load | 6.83% | 6.80% | 6.84% | `make check-idle-power` |
+| Four-state reset | no control output unknown | pass | pass (same RTL) | pass (patched RTL) | `make check-reset-x` |
+| Scan shift | every chain shifts | 8 chains, pass | 8 chains, pass (the base's chains) | 8 chains, pass (chain 2 at 541 flops) | `make check-scan-shift` |
+| Static IR drop | 2.5% per rail | VDD 0.92%, VSS 1.28%, 35.5 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | `signoff run` (power, ir) |
+| Router markers | 0 after the main route and after the ECO's | 0 and 0 | 0 and 0 | 0 after the ECO's route (4 passes) | `make signoff` (logs of 5_2_route and 6_1_eco) |
+| Routing, DRC, LVS, antennas | clean | clean (ASAP7 has no antenna rules) | clean | clean | `signoff run` (routing, drc, lvs, antenna) |
+| Whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `runs/release_1_0_1.rst` |
 
 The plan estimated 48,000 cells. The first synthesis gave 17,140 cells with a 16-entry coalescing file and 21,824 with 32, the largest accepted size, so `COAL_ENTRIES` is 32 and the planned size is corrected to about 22,000 cells. Nothing was added to reach the estimate.
 
@@ -60,9 +62,19 @@ Release 1.0.1 is commit 0324892. It changes no RTL and no stage before the clock
 
 Release 1.0 is commit 2662fee.
 
+## Release 1.1
+
+Release 1.1 adds `INT_STATUS` bit 6 `ABORTED` and its enable in `INT_ENABLE` bit 6 (`doc/interface.rst`), so that software can tell an aborted reallocation from a completed one by the interrupt alone. It is a functional ECO on the narrow outline's final database, and the frozen RTL, scripts and databases of both outlines stay as they are, so `make` still rebuilds release 1.0.1. Nothing changes at the ports. Its record is `runs/release_1_1.rst`.
+
+* The RTL and bench change is `eco/rtl.patch` and `eco/tb.patch`, applied by make to a copy in `build/eco/src`. The new run `abort_interrupt` aborts in each pass, with a start and with nothing running, and checks clearing, `INT_ENABLE` gating `irq`, and both resets. The unit bench `tests/unit/apb_tb.sv` checks the cycles that the ports cannot reach.
+* `eco/abort_interrupt.tcl` adds two scan flops and sixteen gates in free sites beside the register block, stitches the flops into chain 2 (now 541 flops), and routes only the 34 nets of the new cells. Its route ended clean after four passes.
+* `make signoff` builds the ECO after the narrow outline and judges it with `signoff run -D outline=eco`, which keeps the narrow limits, holds the ECO to the narrow final database (`[frozen]`: ports, pins, pin order, outline, clock tree and placement, with the two flops excepted as new clock sinks), and proves it against the patched RTL and its synthesis. `views/eco/` holds its LEF and Liberty models.
+
+![ECO cells (red) beside the register block in the routed narrow outline](runs/eco_detail.png)
+
 ## RTL freeze
 
-The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Neither outline's closure changed it.
+The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Neither outline's closure changed it. Release 1.1's change is a patch in `eco/`, outside the frozen RTL.
 
 ## Open items
 
@@ -82,6 +94,9 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 * The LEF abstract lists the implant layers (LVTN, LVTP, SLVTN, SLVTP) among its obstructions, as OpenROAD's `write_abstract_lef` writes them.
 * The SRAMs have a typical timing view only, so every figure through an SRAM at SS and FF is an estimate.
 
+* Release 1.1: the rule that a set of `ABORTED` wins over a clear in the same cycle cannot be reached from the ports, and is checked only by the unit bench, which sign-off's coverage and mutants do not count. No mutant of sign-off's draw fell in the new lines. The ECO's gates were written by hand, found by simulating signatures of the frozen netlist's nets, and are proved by `equiv` and `rtl` with `scan_en` at 0; their shift mode rests on the scan shift check.
+* The ECO's detailed route walks the whole block, about 30 minutes for 34 nets beside other runs, as the stage of release 1.0.1 did.
+
 ## Documents
 
 | Document | Contents |
@@ -90,7 +105,8 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 | [doc/specification.rst](doc/specification.rst) | units, pipeline, coalescing file, drain, sweep, clocks, resets, gating, size, floorplan of both outlines, scan |
 | [doc/integration.rst](doc/integration.rst) | what the chip's owner needs: outlines and pins by edge, port budgets, clocks and insertion delays, resets, scan, supplies and the assumed bumps, views |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the tests that cover them |
-| [views/](views/) | LEF abstract and Liberty models at SS, TT and FF of each outline (`make views-commit`) |
+| [eco/](eco/README.rst) | release 1.1's ECO: the RTL and bench patches, the layout script and their make targets |
+| [views/](views/) | LEF abstract and Liberty models at SS, TT and FF of each outline and of the ECO (`make views-commit`) |
 | [runs/pins.csv](runs/pins.csv) | every pin of both outlines side by side (`make OUTLINE=narrow pin-report`) |
 | [model/](model/) | Python reference model (`REFERENCE.rst`) and Murphi protocol models (`README.rst`) |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
@@ -103,9 +119,9 @@ The test command, run by CI (`.ci/run`), is
 
     make ci
 
-It runs `signoff run signoff/hosta_tra.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the bench with the bound stale-demand checker (`tb/inside.sh`), the flow through global placement with its checks of constraints, macros, supplies and floorplan targets, and `signoff run --early` on the placed database.
+It runs `signoff run signoff/hosta_tra.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the bench with the bound stale-demand checker (`tb/inside.sh`), the same sign-off checks, unit benches and model tests on the release 1.1 sources (`make ci-eco`), the flow through global placement with its checks of constraints, macros, supplies and floorplan targets, and `signoff run --early` on the placed database.
 
-Each target builds the base outline in `build/flow`; with `OUTLINE=narrow` it builds the narrow outline in `build/narrow`, from the base's `build/flow/3_1_global.odb`.
+Each target builds the base outline in `build/flow`; with `OUTLINE=narrow` it builds the narrow outline in `build/narrow`, from the base's `build/flow/3_1_global.odb`, and with `OUTLINE=eco` release 1.1's ECO in `build/eco`, from the narrow outline's `build/narrow/6_final.odb`.
 
 | Target | Result |
 |---|---|
@@ -114,8 +130,10 @@ Each target builds the base outline in `build/flow`; with `OUTLINE=narrow` it bu
 | `make checks` | the project's own checks (utilisation, SLVT share, idle power, four-state reset, scan shift, clock tree, clock slew), logs in `build/checks` or `build/checks-narrow` |
 | `make views` | hand-off views of the final layout in the build folder's `views/`: LEF abstract, netlist, standalone SDC by mode, SPEF and a Liberty model at SS, TT and FF, each read back; `make views-commit` copies the LEF and Liberty files to `views/OUTLINE/` |
 | `make OUTLINE=narrow check-pins`, `pin-report` | the narrow outline's pins held to the base's, and `runs/pins.csv` |
-| `make signoff` | both outlines from a clean checkout to GDS, the narrow one beside the base from the base's global placement, then for each its views, the whole `signoff run` and the own checks, and for the narrow one its pin check and pin report (about two hours on 15 cores) |
-| `make eco-trial` | the ECO stage at a 20 ps hold margin, in a folder of its own |
+| `make signoff` | both outlines from a clean checkout to GDS, the narrow one beside the base from the base's global placement, and the ECO on the narrow one, then for each its views, the whole `signoff run` and the own checks, and the pin checks of the narrow outline and the ECO and the pin report |
+| `make OUTLINE=eco gds`, `views`, `checks`, `check-pins` | the release 1.1 ECO on the narrow final database, its views, own checks, and its pins held to the narrow outline's |
+| `make eco-src`, `eco-synth`, `eco-bench`, `ci-eco` | the patched copy of the sources, its synthesis (the ECO's equivalence reference), and its benches (`eco/README.rst`) |
+| `make eco-trial` | the timing ECO stage at a 20 ps hold margin, in a folder of its own |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes, not their dates.

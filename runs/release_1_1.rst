@@ -30,6 +30,10 @@ pin checks                 narrow against the base, and the ECO against
                            the ECO
 =========================  ============================================
 
+``signoff run -D outline=eco --release`` on that build's ECO layout,
+from a checkout of commit eee0a06 (the configuration and flow of the
+release commit), gave ``SIGNOFF PASS`` with 31 checks passed.
+
 ``lock`` is not applicable in a clone outside the project folder. An
 earlier trial of the same stage on the release 1.0.1 build's narrow
 database, from the working copy that became 68297a7, gave the same
@@ -132,7 +136,7 @@ Figure              Narrow          ECO
 setup func SS       +14.8           +14.8
 setup func TT       +269.9          +269.9
 setup func FF       +362.6          +362.4
-setup shift SS      +6,608          +6,608
+setup shift SS      +6,608          +6,607
 hold func SS        +27.8           +26.3
 hold func TT        +11.9           +13.6
 hold func FF        +5.8            +5.7

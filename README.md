@@ -26,7 +26,7 @@ Each figure names the run that gave it. Both outlines: `make signoff` on a clean
 | Outline | die at most 22,911 um2 base, 20,850 um2 narrow (locked) | 184.464 x 124.2 um (22,910 um2) | 167.616 x 124.2 um (20,818 um2) | the narrow outline's | `signoff run` (goals) |
 | Pins | north, south, west unchanged; east moved with the edge, same order | (reference) | 194 signal pins checked: north, west in place (no south pins), 42 east pins 16.848 um west in order; pass | no pin moved (against the narrow final database); pass | `make OUTLINE=narrow check-pins` |
 | Setup, `func` | 0 ps or better | +19.8 SS, +270.5 TT, +389.7 FF | +14.8 SS, +269.9 TT, +362.6 FF | +14.8 SS, +269.9 TT, +362.4 FF | `signoff run` (slack) |
-| Setup, `shift` | 0 ps or better | +6,692 SS | +6,608 SS | +6,608 SS | same |
+| Setup, `shift` | 0 ps or better | +6,692 SS | +6,608 SS | +6,607 SS | same |
 | Hold, `func` | 0 ps or better at SS, TT and FF | +41.3 SS, +25.5 TT, +15.3 FF | +27.8 SS, +11.9 TT, +5.8 FF | +26.3 SS, +13.6 TT, +5.7 FF | same |
 | Hold, `shift` | same | +15.4 SS, +16.8 TT, +13.3 FF | +18.5 SS, +11.9 TT, +5.8 FF | +18.5 SS, +13.6 TT, +5.7 FF | same |
 | Slew, capacitance | Liberty's 320 ps and the SDC's limits | met, worst slew 256.4 ps (SS) | met, worst slew 258.9 ps (SS), 284.2 ps (FF) | met, worst slew 259.1 ps (SS), 284.2 ps (FF) | `signoff run` (electrical) |
@@ -69,6 +69,7 @@ Release 1.1 adds `INT_STATUS` bit 6 `ABORTED` and its enable in `INT_ENABLE` bit
 * The RTL and bench change is `eco/rtl.patch` and `eco/tb.patch`, applied by make to a copy in `build/eco/src`. The new run `abort_interrupt` aborts in each pass, with a start and with nothing running, and checks clearing, `INT_ENABLE` gating `irq`, and both resets. The unit bench `tests/unit/apb_tb.sv` checks the cycles that the ports cannot reach.
 * `eco/abort_interrupt.tcl` adds two scan flops and sixteen gates in free sites beside the register block, stitches the flops into chain 2 (now 541 flops), and routes only the 34 nets of the new cells. Its route ended clean after four passes.
 * `make signoff` builds the ECO after the narrow outline and judges it with `signoff run -D outline=eco`, which keeps the narrow limits, holds the ECO to the narrow final database (`[frozen]`: ports, pins, pin order, outline, clock tree and placement, with the two flops excepted as new clock sinks), and proves it against the patched RTL and its synthesis. `views/eco/` holds its LEF and Liberty models.
+* `signoff run -D outline=eco --release` on that build's ECO layout gave `SIGNOFF PASS` (31 checks), from a checkout of commit eee0a06, whose configuration and flow are the release commit's.
 
 ![ECO cells (red) beside the register block in the routed narrow outline](runs/eco_detail.png)
 

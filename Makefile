@@ -23,6 +23,7 @@ CHECKS_DB ?= $(BUILD)/6_final.odb
 CHECKS_FLOORPLAN_DB ?= $(NARROW_BUILD)/2_floorplan.odb
 CHECKS_SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECKS_RTL ?= $(BUILD)/src/rtl
+CHECKS_SPARES ?= $(NARROW_BUILD)/spares.txt
 PINS_BASE_DB ?= $(NARROW_BUILD)/6_final.odb
 PINS_NARROW_DB ?= $(BUILD)/6_final.odb
 UTILISATION_TARGET ?= 56
@@ -32,6 +33,7 @@ START_DB := $(BASE_BUILD)/3_1_global.odb
 CHECKS_DB ?= $(BUILD)/3_2_place.odb
 CHECKS_FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
 CHECKS_SCAN_CHAINS ?= $(BASE_BUILD)/scan_chains.txt
+CHECKS_SPARES ?= $(BUILD)/spares.txt
 PINS_BASE_DB ?= $(BASE_BUILD)/6_final.odb
 PINS_NARROW_DB ?= $(BUILD)/6_final.odb
 PINS_REPORT ?= runs/pins.csv
@@ -131,15 +133,30 @@ $(BUILD)/3_1_global.key: $(BUILD)/2_floorplan.odb FORCE
 
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.key
 	$(call RUN,3_1_global,openroad -exit -no_init flow/place_frozen.tcl)
+
+# Spare-cell clusters, placed roughly for detailed placement to legalise
+$(BUILD)/3_1_spares.key: $(BUILD)/3_1_global.odb FORCE
+	@$(STAMP) $@ -tool openroad $< flow/spares.tcl $(OPEN)
+
+$(BUILD)/3_1_spares.odb: $(BUILD)/3_1_spares.key
+	$(call RUN,3_1_spares,openroad -exit -no_init flow/spares.tcl)
+	@grep "^spares:" $(BUILD)/logs/3_1_spares.log
+endif
+
+# The base places its global placement, the narrow outline its spares
+ifeq ($(OUTLINE),base)
+PLACE_START_DB := $(BUILD)/3_1_global.odb
+else
+PLACE_START_DB := $(BUILD)/3_1_spares.odb
 endif
 
 ifneq ($(OUTLINE),eco)
 # Legal placement with timing repair
-$(BUILD)/3_2_place.key: $(BUILD)/3_1_global.odb FORCE
+$(BUILD)/3_2_place.key: $(PLACE_START_DB) FORCE
 	@$(STAMP) $@ -tool openroad $< flow/repair.tcl flow/modes.tcl $(SDC) $(OPEN)
 
 $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.key
-	$(call RUN,3_2_place,openroad -exit -no_init flow/repair.tcl)
+	$(call RUN,3_2_place,env PLACE_START_DB=$(PLACE_START_DB) openroad -exit -no_init flow/repair.tcl)
 
 # Clock tree, with the macros joined to it afterwards
 $(BUILD)/4_1_cts.key: $(BUILD)/3_2_place.odb FORCE

@@ -183,10 +183,11 @@ foreach inst $new_insts {
 # Hold on the new paths, on the old nets' extracted parasitics. Every old
 # cell and net is kept as it is, so that repair can only buffer new nets.
 # The old endpoints under the 8 ps margin (4.9 ps at the fast corner) stay
-# as they are, and the resizer says so (RSZ-0064).
+# as they are, and the resizer says so (RSZ-0064). The spare gates are
+# dont_touch already and stay so.
 set kept {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
     lappend kept $inst
   }
 }
@@ -200,7 +201,7 @@ foreach inst $new_insts {
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $new_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+  if {![dict exists $new_nets [$net getName]] && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
     lappend kept $net
   }
 }

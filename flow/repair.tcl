@@ -2,7 +2,7 @@
 # every mode
 
 source flow/open.tcl
-read_db $out/3_1_global.odb
+read_db $::env(PLACE_START_DB)
 source flow/modes.tcl
 estimate_parasitics -placement
 

@@ -27,11 +27,15 @@ env CHECK_DB="$db" NETLIST_OUT="$work/netlist.v" openroad -exit -no_init scripts
   > "$work/netlist.log" 2>&1 || fail "no netlist from $db (see $work/netlist.log)"
 
 # Every scan flop is on a chain, and all take their clock's rising edge,
-# which the expected latency assumes
+# which the expected latency assumes. Spare flops (spare_*) stay off the
+# chains until a change uses one, so they are left out by name.
 rising=$(grep -c '^ *SDFH' "$work/netlist.v")
+spares=$(grep -c '^ *SDF[HL][^ ]* *spare_' "$work/netlist.v")
 falling=$(grep -c '^ *SDFL' "$work/netlist.v")
 [ "$falling" -eq 0 ] || fail "$falling falling-edge scan flops, which this check does not model"
-[ "$rising" -eq "$listed" ] || fail "$rising scan flops in the netlist, but $listed on the chains of $chain_file"
+echo "check-scan-shift: $spares spare scan flops (spare_*) left out of $rising"
+rising=$((rising - spares))
+[ "$rising" -eq "$listed" ] || fail "$rising scan flops in the netlist outside the spares, but $listed on the chains of $chain_file"
 
 python3 scripts/liberty_cells.py "$work/cells.v" \
   "$libs"/asap7sc7p5t_AO_LVT_TT_*.lib.gz "$libs"/asap7sc7p5t_INVBUF_LVT_TT_*.lib.gz \

@@ -10,6 +10,9 @@ CHECKS_FLOORPLAN_DB ?= build/flow/2_floorplan.odb
 CHECKS_SCAN_CHAINS ?= build/flow/scan_chains.txt
 CHECKS_RTL ?= rtl
 
+# Spare clusters as the spare stage listed them, on outlines that have them
+CHECKS_SPARES ?=
+
 # Logs and work files
 export CHECKS_OUT ?= build/checks
 
@@ -19,14 +22,15 @@ SLVT_MAX_PCT ?= 28
 IDLE_POWER_MAX_PCT ?= 15
 CLOCK_SKEW_MAX_PCT ?= 5
 CLOCK_LATENCY_MAX_PCT ?= 30
+SPARE_DISTANCE_UM ?= 15
 
 RUN_CHECK = scripts/run_check.sh $(1) $(CHECKS_OUT)/$(1).log
 
 .PHONY: checks check-utilisation check-slvt check-idle-power check-reset-x \
-  check-scan-shift check-clock-tree check-clock-slew
+  check-scan-shift check-clock-tree check-clock-slew check-spares
 
 checks: check-utilisation check-slvt check-idle-power check-reset-x \
-  check-scan-shift check-clock-tree check-clock-slew
+  check-scan-shift check-clock-tree check-clock-slew $(if $(CHECKS_SPARES),check-spares)
 
 check-utilisation:
 	@env CHECK_DB=$(CHECKS_FLOORPLAN_DB) UTILISATION_TARGET=$(UTILISATION_TARGET) \
@@ -53,3 +57,9 @@ check-clock-tree:
 
 check-clock-slew:
 	@env CHECK_DB=$(CHECKS_DB) $(call RUN_CHECK,clock-slew) scripts/check_clock_slew.sh
+
+check-spares:
+	@test -n "$(CHECKS_SPARES)" || { echo "check-spares: FAIL, no spare list named in CHECKS_SPARES"; exit 1; }
+	@env CHECK_DB=$(CHECKS_DB) SPARES_LIST=$(CHECKS_SPARES) SCAN_CHAINS=$(CHECKS_SCAN_CHAINS) \
+	  SPARE_DISTANCE_UM=$(SPARE_DISTANCE_UM) SPARES_USED="$(CHECKS_SPARES_USED)" \
+	  $(call RUN_CHECK,spares) openroad -exit -no_init scripts/check_spares.tcl

@@ -56,3 +56,19 @@ build = "env DAMAGE=moved_pin SOURCE=build/eco/6_final.odb DEST=build/eco/6_fina
 command = "make OUTLINE=eco check-pins"
 says = "west pin upd_data[7] at"
 needs = ["build/eco/6_final.odb", "build/narrow/6_final.odb"]
+
+# One spare cluster removed, and one spare input cut from its tie, in
+# copies of the ECO's final database
+[[fault]]
+name = "spare_cluster_removed"
+build = "tests/checks/make_bad_inputs.sh spare_cluster build/eco/6_final.odb build/eco/6_final.odb"
+command = "make OUTLINE=eco check-spares CHECKS_DB=build/eco/6_final.odb"
+says = "spare_10 has no spare_10_"
+needs = ["build/eco/6_final.odb", "build/narrow/spares.txt", "build/eco/scan_chains.txt"]
+
+[[fault]]
+name = "spare_input_cut"
+build = "tests/checks/make_bad_inputs.sh spare_tie build/eco/6_final.odb build/eco/6_final.odb"
+command = "make OUTLINE=eco check-spares CHECKS_DB=build/eco/6_final.odb"
+says = "spare_20_nand2_0/A is open, not tied"
+needs = ["build/eco/6_final.odb", "build/narrow/spares.txt", "build/eco/scan_chains.txt"]

@@ -36,3 +36,19 @@ build = "env DAMAGE=moved_pin SOURCE=build/narrow/6_final.odb DEST=build/narrow/
 command = "make OUTLINE=narrow check-pins"
 says = "west pin upd_data[7] at"
 needs = ["build/narrow/6_final.odb", "build/flow/6_final.odb"]
+
+# One spare cluster removed, and one spare input cut from its tie, in
+# copies of the narrow final database
+[[fault]]
+name = "spare_cluster_removed"
+build = "tests/checks/make_bad_inputs.sh spare_cluster build/narrow/6_final.odb build/narrow/6_final.odb"
+command = "make OUTLINE=narrow check-spares CHECKS_DB=build/narrow/6_final.odb"
+says = "spare_10 has no spare_10_"
+needs = ["build/narrow/6_final.odb", "build/narrow/spares.txt", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "spare_input_cut"
+build = "tests/checks/make_bad_inputs.sh spare_tie build/narrow/6_final.odb build/narrow/6_final.odb"
+command = "make OUTLINE=narrow check-spares CHECKS_DB=build/narrow/6_final.odb"
+says = "spare_20_nand2_0/A is open, not tied"
+needs = ["build/narrow/6_final.odb", "build/narrow/spares.txt", "build/flow/scan_chains.txt"]

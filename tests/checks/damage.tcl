@@ -70,6 +70,37 @@ switch $kind {
     [$flop findITerm SI] disconnect
     puts "scan input of [$flop getName] cut"
   }
+  spare_cluster {
+    # Every cell and tie net of one spare cluster removed
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_10_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr count
+      }
+    }
+    foreach net [$block getNets] {
+      if {[string match spare_10_* [$net getName]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    if {$count == 0} {
+      error "no cluster spare_10"
+    }
+    puts "cluster spare_10 removed ($count cells)"
+  }
+  spare_tie {
+    # One spare input cut from its tie
+    set inst [$block findInst spare_20_nand2_0]
+    if {$inst eq "NULL"} {
+      error "no spare_20_nand2_0"
+    }
+    $inst setDoNotTouch 0
+    [$inst findITerm A] disconnect
+    $inst setDoNotTouch 1
+    puts "input A of spare_20_nand2_0 cut from its tie"
+  }
   clock_branch {
     # The damaged branch is the leaf buffer of clk that drives the most
     # registers, so the fault finds it in any layout

@@ -10,7 +10,7 @@ dest=$3
 mkdir -p "$(dirname "$dest")"
 
 case $damage in
-  utilisation|slvt|free_running|scan|clock_branch|clock_leaf)
+  utilisation|slvt|free_running|scan|clock_branch|clock_leaf|spare_cluster|spare_tie)
     env DAMAGE="$damage" SOURCE="$source" DEST="$dest" SCAN_CHAINS="${SCAN_CHAINS:-build/flow/scan_chains.txt}" \
       openroad -exit -no_init tests/checks/damage.tcl
     ;;

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each fault below was shown with a failing case, and the specification carries every fix. A second reading of the plan added S1 to S6. The last column names the testbench run or other check that covers the case.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each fault below was shown with a failing case, and the specification carries every fix. A second reading of the plan added S1 to S6, and a reading of its spare cells and metal-only changes (releases 1.2 and 1.3) added T1 to T3. The last column names the testbench run or other check that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -87,5 +87,20 @@ The plan was reviewed against the requirements before any design work, by workin
      - medium
      - Sum reads wait until the first pass ends and then use the sweep search port.
      - ``+test=apb``
+   * - T1
+     - Idle with ``TIMER_EN`` at 1, the timer reaches ``PERIOD`` at the edge W that registers a write of ``TIMER_EN`` 0 and ``ABORT`` 1. The request is set at W and cleared by the cancel at W+1, but the launch is taken from W's request, so ``start`` rises and the idle sweep runs a whole reallocation from W+2. A held start freed by a completion at W or W-1 escapes the same way.
+     - high
+     - The cancel also blocks the launch, the sweep does not take ``start`` while ``ABORT`` is high, and the timer restarts from 0. When the write completes, ``BUSY`` and ``START_HELD`` read 0 and no reallocation follows.
+     - release 1.3's bench cases (the stop write one and two cycles after a timer expiry and after a completion that frees a held start, ``TIMER_EN`` left at 1, ``START`` with ``ABORT``), not yet written
+   * - T2
+     - The scan shift check counted every ``SDFH`` and wanted the chains' total. With one unstitched spare flop in each cluster the narrow database read more flops than the chain list, so the check, and the planted ``scan_chain_cut`` fault's reason, failed.
+     - high
+     - Spare flops stay scan flops off the chains, and the check leaves ``spare_*`` out by name and prints how many it left out.
+     - ``make checks`` on the narrow and ECO final databases (48 spare flops left out), the ``scan_chain_cut`` fault on the narrow placed database
+   * - T3
+     - "The smallest drive that the library offers" picks xp33 and xp5 cells for 10 of 15 cells of a cluster, which the flow's ``dont_use`` list bars and no route of this block has reached.
+     - low
+     - The smallest drive that the flow allows, x1 (x2 for AND2, OR2 and OA21).
+     - ``make check-spares`` (count by type), and release 1.3's route report when it exists
 
 The plan's cycle budget adds up to 2,172 cycles, not 2,160, and the flow-table rows take 46% of the die width, not a third.

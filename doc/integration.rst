@@ -12,6 +12,11 @@ Release 1.1 adds one interrupt bit, ``INT_STATUS.ABORTED`` (bit 6), with its ena
 
 The views change. The ECO'd narrow outline has its own LEF abstract and Liberty models in ``views/eco/``, built from its final database as for the other outlines. A chip that takes release 1.1 uses those, and ``views/narrow/`` stays the view of release 1.0.1.
 
+Release 1.2
+-----------
+
+Release 1.2 puts spare cells into the narrow outline, the database that goes to tapeout, so that a later fix can be made in metal alone, and applies release 1.1's ECO on top of it. The base outline is release 1.0.1's. Nothing changes at the ports, in the port budgets, clocks, resets or scan chains. The narrow netlist and the ECO's hold 48 spare clusters of 19 cells each (``spare_*``, specification "Spare cells"). Their inputs are on their own tie cells, their outputs are open, and the spare flops are on no chain and no clock net, so a netlist simulation or a scan pattern of the chip sees no difference. The spare flops' outputs are unknown in simulation, since nothing clocks them. ``views/narrow/`` and ``views/eco/`` are rebuilt from the new final databases.
+
 Outlines
 --------
 

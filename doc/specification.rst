@@ -769,7 +769,7 @@ VSS has fewer bumps than VDD because the 25 um offset puts its third row at 137 
 Narrow outline
 ~~~~~~~~~~~~~~
 
-The narrow outline is built with ``make OUTLINE=narrow`` in ``build/narrow`` (``make signoff`` builds it beside the base), from the base's globally placed database (``build/flow/3_1_global.odb``). That database holds the scan flops, the eight stitched chains and the pins, and the narrow flow synthesises, swaps and stitches nothing again. Its floorplan removes the base's taps, grid and cell places, draws the new outline, places the east half's SRAMs and moves the east pins, and then adds taps and the grid as the base does. Global placement leaves the chains as they are, and the stages from placement repair on are the base's.
+The narrow outline is built with ``make OUTLINE=narrow`` in ``build/narrow`` (``make signoff`` builds it beside the base), from the base's globally placed database (``build/flow/3_1_global.odb``). That database holds the scan flops, the eight stitched chains and the pins, and the narrow flow synthesises, swaps and stitches nothing again. Its floorplan removes the base's taps, grid and cell places, draws the new outline, places the east half's SRAMs and moves the east pins, and then adds taps and the grid as the base does. Global placement leaves the chains as they are. The spare cells below are placed next, and the stages from placement repair on are the base's.
 
 The core keeps the base's height and its west, south and north edges. The base's cells and macros (10,979 um2, 50.84% of its core) over 0.56 give a width of 163.546 um, which is rounded down to 378 track pitches, 163.296 um, because 379 would put the die over its 20,850 um2. The die is then 167.616 x 124.2 um (20,817.9 um2), 16.848 um narrower than the base. ``make OUTLINE=narrow check-utilisation`` measures 56.25% on the narrow floorplan, a little above the 56.08% of these figures, because the base's timing-driven global placement has already resized some cells (3,285.9 um2 of cells against 3,254.6 um2).
 
@@ -788,6 +788,54 @@ The core keeps the base's height and its west, south and north edges. The base's
      - sweep, divider, multiplier and output queue, beside the allowance pins and the end of the parameter banks' channel
 
 The east strip that held the sweep in the base is gone, so those units move into the east end of the middle band. The parameter banks' channel runs along the east edge and opens onto it. East pins move 16.848 um west with the edge and keep their layer, heights and order. Every other pin keeps its shape exactly, which ``make OUTLINE=narrow check-pins`` compares against the base's final database.
+
+Spare cells
+~~~~~~~~~~~
+
+The narrow outline goes to tapeout, so a fix found later has to be made in metal alone, on cells that are already there. From release 1.2 its flow places clusters of spare cells in a stage of its own (``flow/spares.tcl``, ``3_1_spares.odb``) between global placement and placement repair. They come after the floorplan, so the starting utilisation is still 56.25%. The base outline has none.
+
+A cluster holds seventeen logic cells and a tie cell of each level. We took the mix from the gates that feed the control flops of the narrow netlist: 791 gates ahead of 716 flops, traced back to the next flop or port. Inverters are 21% of them, AND3 9%, buffers 9%, NAND2 and NOR2 8% each, OR3 7%, OA21 6%, AND2 and OR2 5% each, XNOR2 2%, OAI21 2%, XOR2 0.9%, AOI21 0.8% and AO22 0.5%. AND3, OR3 and OA21 (22% together) are in the cluster and AOI21 is not. AO22 stays because with an inverter it makes a 2-to-1 multiplexer, the usual form of a fix at a register's input, and the XOR pair stays because either would take three or four other gates. Every cell is LVT at the smallest drive that the flow's ``dont_use`` list allows, which is x1, or x2 where the kit has no x1 (AND2, OR2, OA21). The xp33 and xp5 cells are barred and no route of this block has reached their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Inputs tied
+   * - ``NAND2x1``, ``AND2x2``, ``AND3x1``, ``OA21x2``, ``OAI21x1``
+     - 2, 1, 1, 1, 1
+     - low
+   * - ``NOR2x1``, ``OR2x2``, ``OR3x1``, ``AO22x1``
+     - 2, 1, 1, 1
+     - high
+   * - ``INVx1``, ``XOR2x1``, ``XNOR2x1``
+     - 2, 1, 1
+     - high
+   * - ``BUFx4f``
+     - 1
+     - low
+   * - ``SDFHx1`` (clock, data, scan input and scan enable)
+     - 1
+     - low
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     -
+
+Each gate's inputs go to the level of its least leakage state in the LVT TT Liberty. That is low where the NMOS transistors are in series (a NAND2x1 with both inputs low leaks 378 pW against up to 1,044 pW) and high where the PMOS transistors are (a NOR2x1 leaks 287 pW against up to 1,042 pW). The flop is tied low throughout, so its clock pin is on no clock net and it is on no chain.
+
+The narrow outline's rows form three regions: the middle band (163.3 x 31.3 um) and the column between the flow table and the sum banks, north and south of the band (33.0 x 44.3 um each). Each region is cut into equal tiles no larger than the pitch of 19 um, 9 by 2 in the band and 2 by 3 in each half of the column, 30 tiles of 18.1 x 15.7 um and 16.5 x 14.8 um. A cluster stands at the centre of every tile that holds placed logic, which is all 30. The control logic gets half the pitch: a tile in which the control flops are a quarter or more of the flops is split in four, with a cluster in each quarter. The control flops are found by name, those of the register block (``u_apb_regs``), the bridge (``u_apb_bridge``), ``tra_ctrl`` (``u_ctrl``), the output stage (``u_alw_out``) and the sweep's state, pass, counters and valid flags. Six tiles are split: three in the south half of the band's east end, under the output stage and the sweep's control, and the west half of the north column, under the register block, ``tra_ctrl`` and the bridge. That gives 24 clusters over the logic and 24 over the control logic, 48 in all, with 912 cells (98.7 um2, 0.50% of the core). The plan's estimate was about 32 clusters and 2% of the placed cells. The T shape of the rows needs 30 tiles where a plain 19 um grid over the same area needs 24, and the control logic spreads over six of them, so the count is 48, 3.2% of the 28,848 placed cells of the release 1.1 narrow layout.
+
+With a cluster at a tile's centre, no cell of the tile is further from it than half the tile's diagonal, 12.0 um over the logic and 6.0 um over the control logic. The limits are 15 um and 7.5 um. No cluster stands over an SRAM, in the 6 um channels beside the flow-table macros or in the parameter banks' east channel, because none of these holds rows.
+
+.. figure:: ../runs/narrow_placed.png
+
+   The narrow outline after the clock tree, spare clusters in green. Registers are dark blue, other logic light blue, buffers orange, clock cells red and SRAMs grey.
+
+The stage puts each cluster's cells in two rows about the tile's centre, and placement repair legalises them with the rest. Gates and ties are ``dont_touch``, so that repair leaves them alone. The flops are not, because a ``dont_touch`` flop stops the tree builder (ODB-0370), and with their clock pins tied low the tree builder does not see them. Outputs are left open. The scan shift check leaves ``spare_*`` out by name and prints how many it left out, and ``make check-spares`` holds every cluster to its contents, ties, open outputs and distance on the final databases.
+
+Names are ``spare_NN_`` and the cell: ``spare_07_nand2_0``, ``spare_07_flop``, ``spare_07_tiehi``, with the tie nets ``spare_07_high`` and ``spare_07_low``. The stage lists each cluster with its kind, centre and tile in ``build/narrow/spares.txt``.
+
+A metal-only change picks the spares nearest the logic that it changes, finds them by name, cuts their inputs from the ties and wires them to the logic. No cell is added, removed or moved, so the base layers stay as they are and only the metal and via layers that the new wires need are made again. A used spare flop takes its clock from the nearest leaf net of the tree and joins a chain only if the change rewires the chain too. ``make check-spares`` takes the used spares' names in ``CHECKS_SPARES_USED`` and holds the others to their ties.
 
 Scan
 ----

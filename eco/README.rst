@@ -55,3 +55,8 @@ An abort sets the bit two ``clk`` cycles after the core takes the ``CTRL`` write
 ``tests/unit/apb_tb.sv`` drives ``sweep_busy`` and ``aborted`` of ``tra_apb_regs`` directly. It checks the edge at which the bit is set and the edge at which ``irq_level`` follows, a read taken at the setting edge (it returns the value from before that edge), and a clear taken at the setting edge (the bit stays set). It fails on both changes above. The unit benches are not part of sign-off's bench, so ``coverage`` and ``mutants`` do not count them.
 
 An abort that meets the taking of the last word in one cycle counts as an abort. The port bench does not aim at that cycle.
+
+On the narrow outline with spares
+---------------------------------
+
+From release 1.2 the narrow outline carries spare cells, and ``abort_interrupt.tcl`` runs on that database. It needed one change. Before its hold repair it sets ``dont_touch`` on every old cell and net and clears it afterwards, which would have cleared it on the spare gates too. It now leaves out cells and nets that are ``dont_touch`` already, so the spares keep it. The ECO's eighteen cells still go into free sites beside the register block, and none of them is a spare, because the change is made before tapeout.

@@ -12,6 +12,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     set kind macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[string match ICG* $master]} {
     set kind gate
   } elseif {[string match SDF* $master] || [string match DFF* $master]} {

@@ -30,6 +30,7 @@ if kind == "cells":
         ("register", "#3182bd"),
         ("clock", "#e6550d"),
         ("gate", "#a50f15"),
+        ("spare", "#31a354"),
         ("macro", "#969696"),
     ]
     layout = db.Layout()

@@ -13,11 +13,12 @@ switch $kind {
     $block setCoreArea [odb::Rect x [$core xMin] [$core yMin] [$core xMax] $top]
   }
   slvt {
-    # Every third logic cell on its SLVT twin
+    # Every third logic cell on its SLVT twin. Spare gates are dont_touch
+    # and keep their masters.
     set count 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] ne "CORE" || ![regsub {_L$} [$master getName] _SL twin_name]} {
+      if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || ![regsub {_L$} [$master getName] _SL twin_name]} {
         continue
       }
       set twin [$db findMaster $twin_name]

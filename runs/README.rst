@@ -113,6 +113,14 @@ b32e431    signoff     +12.6       0        +0.3        --        12       4,145
 68297a7    signoff     +14.8       0        +5.8        --        0        narrow, PASS (22)
 68297a7    6_1_eco     --          --       --          --        0        ECO, 4 passes (22)
 68297a7    signoff     +14.8       0        +5.7        --        0        4,134.8 um2, ECO, PASS (22)
+5b6c866    signoff     +19.8       0        +13.3       --        0        base, PASS (23)
+5b6c866    4_cts       +13.4       0        +14.9       --        --       narrow, spares (23)
+5b6c866    5_1_grt     +11.3       0        +20.0       0         --       narrow, spares (23)
+5b6c866    5_2_route   --          --       --          --        0        narrow, 7 passes (23)
+5b6c866    6_1_eco     +26.0       0        +12.7       --        0        narrow, nothing to route (23)
+5b6c866    signoff     +20.4       0        +12.5       --        0        4,230.5 um2, narrow, FAIL (23)
+5b6c866    6_1_eco     --          --       --          --        0        ECO, 4 passes (23)
+5b6c866    signoff     +20.5       0        +12.4       --        0        4,232.7 um2, ECO, FAIL (23)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -181,3 +189,10 @@ commit.
 0: both outlines, with release 1.0.1's databases exactly, and the ECO,
 whose final database equals the trial's of row (21). Each of the three
 own ``signoff run`` gave ``SIGNOFF PASS`` and every own check passed.
+(23) ``make signoff`` on a clean clone of commit 5b6c866, release 1.2's
+first build with 48 spare clusters in the narrow outline
+(``release_1_2.rst``), 2 h 54 min, status 2. The base repeated release
+1.0.1's databases and passed. The narrow outline and the ECO failed
+``rebuilt``, ``record`` and one planted fault's build on the new
+database, and the narrow outline ``frozen`` on the spare flops. Every
+own check passed on all three.

@@ -22,34 +22,34 @@ hosta_tra-eco,bench_idle_end_ns,41461.4
 hosta_tra-eco,bench_idle_start_ns,39239.4
 hosta_tra-eco,bench_pass1_one_bank_cycles_per_100_updates,263.2
 hosta_tra-eco,bench_realloc_cycles,2144
-hosta_tra-eco,cell_area_um2,4134.76
+hosta_tra-eco,cell_area_um2,4232.71
 hosta_tra-eco,core_area_um2,19575.9
 hosta_tra-eco,die_area_um2,20817.9
 hosta_tra-eco,excepted_endpoints,186
 hosta_tra-eco,exceptions,7
-hosta_tra-eco,hold_slack_ns,0.0057
+hosta_tra-eco,hold_slack_ns,0.012428
 hosta_tra-eco,max_delays_ns,1.111
 hosta_tra-eco,period_ns,1.111
-hosta_tra-eco,power_mw,35.6249
-hosta_tra-eco,setup_slack_ns,0.014845
+hosta_tra-eco,power_mw,35.6379
+hosta_tra-eco,setup_slack_ns,0.020515
 hosta_tra-eco,synth_cells,21686
 hosta_tra-eco,timed_endpoints,21495
-hosta_tra-eco,wire_length_um,237068
+hosta_tra-eco,wire_length_um,239214
 hosta_tra-narrow,bench_cycles_per_100_updates,200
 hosta_tra-narrow,bench_idle_end_ns,41461.4
 hosta_tra-narrow,bench_idle_start_ns,39239.4
 hosta_tra-narrow,bench_pass1_one_bank_cycles_per_100_updates,263.2
 hosta_tra-narrow,bench_realloc_cycles,2144
-hosta_tra-narrow,cell_area_um2,4132.51
+hosta_tra-narrow,cell_area_um2,4230.46
 hosta_tra-narrow,core_area_um2,19575.9
 hosta_tra-narrow,die_area_um2,20817.9
 hosta_tra-narrow,excepted_endpoints,186
 hosta_tra-narrow,exceptions,7
-hosta_tra-narrow,hold_slack_ns,0.005793
+hosta_tra-narrow,hold_slack_ns,0.012466
 hosta_tra-narrow,max_delays_ns,1.111
 hosta_tra-narrow,period_ns,1.111
-hosta_tra-narrow,power_mw,35.6217
-hosta_tra-narrow,setup_slack_ns,0.014845
+hosta_tra-narrow,power_mw,35.6347
+hosta_tra-narrow,setup_slack_ns,0.020428
 hosta_tra-narrow,synth_cells,21812
 hosta_tra-narrow,timed_endpoints,21485
-hosta_tra-narrow,wire_length_um,236800
+hosta_tra-narrow,wire_length_um,238951

@@ -15,7 +15,7 @@ The views change. The ECO'd narrow outline has its own LEF abstract and Liberty 
 Release 1.2
 -----------
 
-Release 1.2 puts spare cells into the narrow outline, the database that goes to tapeout, so that a later fix can be made in metal alone, and applies release 1.1's ECO on top of it. The base outline is release 1.0.1's. Nothing changes at the ports, in the port budgets, clocks, resets or scan chains. The narrow netlist and the ECO's hold 48 spare clusters of 19 cells each (``spare_*``, specification "Spare cells"). Their inputs are on their own tie cells, their outputs are open, and the spare flops are on no chain and no clock net, so a netlist simulation or a scan pattern of the chip sees no difference. The spare flops' outputs are unknown in simulation, since nothing clocks them. ``views/narrow/`` and ``views/eco/`` are rebuilt from the new final databases.
+Release 1.2 puts spare cells into the narrow outline, the database that goes to tapeout, so that a later fix can be made in metal alone, and applies release 1.1's ECO on top of it. The base outline is release 1.0.1's. Nothing changes at the ports, in the port budgets, clocks, resets or scan chains. The narrow netlist and the ECO's hold 48 spare clusters of 19 cells each (``spare_*``, specification "Spare cells"). Their inputs are on their own tie cells, their outputs are open, and the spare flops are on no chain and no clock net, so a netlist simulation or a scan pattern of the chip sees no difference. The spare flops' outputs are unknown in simulation, since nothing clocks them. ``views/narrow/`` and ``views/eco/`` are rebuilt from the new final databases. The clock tree was built again with the spares in, so the narrow outline's clock figures moved: ``clk`` reaches its sinks between 253.4 and 296.5 ps at the slow corner and between 154.0 and 181.3 ps at the fast corner, and ``pclk`` between 285.9 and 298.2 ps and between 162.3 and 170.8 ps (``make check-clock-tree`` in the release 1.2 build). The figures further down this page are release 1.0.1's.
 
 Outlines
 --------

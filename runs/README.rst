@@ -121,6 +121,9 @@ b32e431    signoff     +12.6       0        +0.3        --        12       4,145
 5b6c866    signoff     +20.4       0        +12.5       --        0        4,230.5 um2, narrow, FAIL (23)
 5b6c866    6_1_eco     --          --       --          --        0        ECO, 4 passes (23)
 5b6c866    signoff     +20.5       0        +12.4       --        0        4,232.7 um2, ECO, FAIL (23)
+54fccc4    signoff     +19.8       0        +13.3       --        0        base, PASS (24)
+54fccc4    signoff     +20.4       0        +12.5       --        0        narrow, OPEN (24)
+54fccc4    signoff     +20.5       0        +12.4       --        0        ECO, PASS (24)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -196,3 +199,7 @@ first build with 48 spare clusters in the narrow outline
 ``rebuilt``, ``record`` and one planted fault's build on the new
 database, and the narrow outline ``frozen`` on the spare flops. Every
 own check passed on all three.
+(24) ``make signoff`` again in the clone of row (23), pulled to commit
+54fccc4 with the new views and records, 41 min 47 s, status 0: no stage
+ran again. The narrow outline is open only on ``frozen``, which counts
+the 48 spare flops as added logic (a ``tool:`` row).

@@ -1,8 +1,10 @@
 # Hosta-TRA
 
-Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps the exact sum of the congestion-control rates of each of 512 tenants' flows, and on every reallocation it gives each tenant its demand up to its cap plus a weighted water-filling share of the capacity that the caps leave unused. It is one flat block on ASAP7 at 900 MHz, with twelve single-port SRAMs (fakeram), a rate-update port on the west edge, an allowance port on the east edge and APB4 on the north edge. It is delivered in two outlines: the base outline for the first chip-level trial, and the narrow outline for tapeout, whose east edge is 16.848 um further west and which is built from the base's frozen, scan-stitched netlist. Release 1.1 adds one interrupt bit, `INT_STATUS.ABORTED`, to the narrow outline by a functional ECO on its routed database.
+Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps the exact sum of the congestion-control rates of each of 512 tenants' flows, and on every reallocation it gives each tenant its demand up to its cap plus a weighted water-filling share of the capacity that the caps leave unused. It is one flat block on ASAP7 at 900 MHz, with twelve single-port SRAMs (fakeram), a rate-update port on the west edge, an allowance port on the east edge and APB4 on the north edge. It is delivered in two outlines: the base outline for the first chip-level trial, and the narrow outline for tapeout, whose east edge is 16.848 um further west and which is built from the base's frozen, scan-stitched netlist. Release 1.1 adds one interrupt bit, `INT_STATUS.ABORTED`, to the narrow outline by a functional ECO on its routed database. Release 1.2 puts 48 clusters of spare cells into the narrow outline, so that a fix after tapeout can be made in metal alone, and applies release 1.1's ECO on top of it.
 
 ![Narrow outline, routed, signal metal: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan; SRAMs in grey, and the M8 and M9 supply straps outlined in grey](runs/narrow_routed.png)
+
+**Release 1.2.** `make signoff` on a clean clone of commit 5b6c866 builds the base, the narrow outline with 48 spare clusters, and release 1.1's ECO on it, with every own check and both pin checks passing. Run again in that clone at commit 54fccc4, which adds the new views and records and changes no stage, it gives `SIGNOFF PASS` for `hosta_tra-base` (30 checks) and `hosta_tra-eco` (31 checks) and `SIGNOFF OPEN` for `hosta_tra-narrow`. The one open item is sign-off's `frozen` check, which counts the 48 spare flops as added logic although `signoff help closing` says that spares need no entry. It stands as a `tool:` row in `signoff/pending`, with `make check-spares` in its place, so the narrow outline is not signed off (`runs/release_1_2.rst`).
 
 **Release 1.1.** `make signoff` on a clean clone of commit 68297a7 builds both outlines and release 1.1's ECO on the narrow one, and its own sign-off runs give `SIGNOFF PASS` for `hosta_tra-base`, `hosta_tra-narrow` and `hosta_tra-eco`, with every own check passing and no pin moved by the ECO (`runs/release_1_1.rst`). The two outlines' databases are release 1.0.1's, exactly.
 
@@ -10,9 +12,9 @@ Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps th
 
 ## Targets and results
 
-Each figure names the run that gave it. Both outlines: `make signoff` on a clean clone of commit 6408593 with an empty build folder (the release build), its own checks, and `signoff run --record` at commit 7338187 on its layouts. `make signoff` on a clean clone of commit 8e308cc rebuilt the same databases (same md5), passed every check and own check, and gave the same figures. The function figures are the same for both outlines (frozen RTL of commit c330bcc, bench of commit 558fcbb). The ECO's column comes from `make signoff` on a clean clone of commit 68297a7 (`runs/release_1_1.rst`): its own `signoff run -D outline=eco` on the patched RTL and bench (`eco/`) and its own checks. `runs/README.rst` holds the table of layout runs.
+Each figure names the run that gave it. All three columns come from `make signoff` on a clean clone of commit 5b6c866 with an empty build folder (the release 1.2 build, `runs/release_1_2.rst`): its own `signoff run` on each level and its own checks. The base's databases are release 1.0.1's exactly, so its figures are release 1.0.1's. The function figures of the base and the narrow outline are those of the frozen RTL (commit c330bcc) and bench (commit 558fcbb), and the ECO's those of the patched RTL and bench (`eco/`). Release 1.1's narrow and ECO figures are in `runs/release_1_1.rst`, and `runs/README.rst` holds the table of layout runs.
 
-| Target | Limit | Base | Narrow | Narrow with the ECO (1.1) | Run |
+| Target | Limit | Base | Narrow (1.2, with spares) | Narrow with the ECO (1.2) | Run |
 |---|---|---|---|---|---|
 | Sustained update rate | at most 200 cycles per 100 updates | 200 | same RTL | 200, patched RTL | `signoff run` (bench), `+test=workload` |
 | Longest reallocation | at most 2,600 cycles | 2,144 | same RTL | 2,144 | same |
@@ -21,29 +23,30 @@ Each figure names the run that gave it. Both outlines: `make signoff` on a clean
 | Line and branch coverage | at least 90% | 99.5% and 98.8% | same RTL | 99.5% and 98.8% | `signoff run` (coverage) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same RTL | 28 of 30, 17 of 20 | `signoff run` (mutants) |
 | Cell count | planned about 22,000 (see below) | 21,812 synthesised with 12 SRAMs | the base's netlist, frozen | 21,686 synthesised from the patched RTL (the equivalence reference only) | `signoff run` (size, frozen) |
-| Frozen netlist | logic, ports and pin order of the base's scan-stitched netlist | (start; `3_1_global.odb` identical to release 1.0's) | 0 changes to logic, ports and pin order | 18 cells added; none removed, moved or resized; ports, pins, pin order, outline and clock tree kept | `signoff run` (frozen) |
-| Starting utilisation | 51% base, 56% narrow | 50.84% | 56.25% | 56.25% (the narrow floorplan) | `make check-utilisation` |
+| Frozen netlist | logic, ports and pin order of the base's scan-stitched netlist | (start; `3_1_global.odb` identical to release 1.0's) | ports and pin order: 0 changes. Logic: the 48 spare flops counted as added, open as a `tool:` row (below) | 18 cells added; none removed, moved or resized; ports, pins, pin order, outline, clock tree and placement kept | `signoff run` (frozen) |
+| Spare cells | about 2% of the placed cells; every cell within about 15 um of a cluster, half that over the control logic | none | 48 clusters, 912 cells (3.2%); worst 12.0 um over the logic, 6.1 um over the control logic; pass | the same 48, untouched; pass | `make check-spares` |
+| Starting utilisation | 51% base, 56% narrow | 50.84% | 56.25% (56.75% with the spares) | 56.25% (the narrow floorplan) | `make check-utilisation`, `make check-spares` |
 | Outline | die at most 22,911 um2 base, 20,850 um2 narrow (locked) | 184.464 x 124.2 um (22,910 um2) | 167.616 x 124.2 um (20,818 um2) | the narrow outline's | `signoff run` (goals) |
 | Pins | north, south, west unchanged; east moved with the edge, same order | (reference) | 194 signal pins checked: north, west in place (no south pins), 42 east pins 16.848 um west in order; pass | no pin moved (against the narrow final database); pass | `make OUTLINE=narrow check-pins` |
-| Setup, `func` | 0 ps or better | +19.8 SS, +270.5 TT, +389.7 FF | +14.8 SS, +269.9 TT, +362.6 FF | +14.8 SS, +269.9 TT, +362.4 FF | `signoff run` (slack) |
-| Setup, `shift` | 0 ps or better | +6,692 SS | +6,608 SS | +6,607 SS | same |
-| Hold, `func` | 0 ps or better at SS, TT and FF | +41.3 SS, +25.5 TT, +15.3 FF | +27.8 SS, +11.9 TT, +5.8 FF | +26.3 SS, +13.6 TT, +5.7 FF | same |
-| Hold, `shift` | same | +15.4 SS, +16.8 TT, +13.3 FF | +18.5 SS, +11.9 TT, +5.8 FF | +18.5 SS, +13.6 TT, +5.7 FF | same |
-| Slew, capacitance | Liberty's 320 ps and the SDC's limits | met, worst slew 256.4 ps (SS) | met, worst slew 258.9 ps (SS), 284.2 ps (FF) | met, worst slew 259.1 ps (SS), 284.2 ps (FF) | `signoff run` (electrical) |
-| Scan-enable slew | at most 288 ps (90% of Liberty's) at every corner | 73.9 ps SS, 67.1 TT, 64.3 FF | 117.5 ps SS, 109.2 TT, 105.6 FF | 117.5 ps SS, 109.2 TT, 105.6 FF | `runs/release_1_0_1.rst` ("Scan enable") |
-| Clock-path slew | at most 80 ps at SS, TT and FF (SDC, `-clock_path`), every pin of both trees | 61.2 SS, 56.9 TT, 54.9 FF | 72.8 SS, 68.9 TT, 67.0 FF | 72.8 SS, 68.9 TT, 67.0 FF | `make check-clock-slew` |
-| Clock-pin slew | at most 60 ps at TT (registers) | 37.4 ps | 45.1 ps | 45.1 ps | `signoff run` (clocks) |
-| Port-register skew | within 5% of the period | 12.5 ps on `clk` at SS | 25.3 ps | 25.2 ps | same |
-| Clock skew, SRAM pins included | at most 56 ps (5%) | 47.8 ps slow, 34.5 ps fast | 52.2 ps slow, 33.9 ps fast | 52.2 ps slow, 33.9 ps fast | `make check-clock-tree` |
-| Clock insertion delay | at most 333 ps (30%) | 293.3 ps slow, 181.4 ps fast | 301.1 ps slow, 186.3 ps fast | 301.2 ps slow, 186.3 ps fast | same |
-| SLVT share | at most 28% of cells | 1.28% | 1.20% | 1.20% | `make check-slvt` |
-| Idle power | at most 15% of full load | 6.83% | 6.80% | 6.84% | `make check-idle-power` |
+| Setup, `func` | 0 ps or better | +19.8 SS, +270.5 TT, +389.7 FF | +20.4 SS, +267.4 TT, +365.6 FF | +20.5 SS, +267.4 TT, +365.6 FF | `signoff run` (slack) |
+| Setup, `shift` | 0 ps or better | +6,692 SS | +6,604 SS | +6,600 SS | same |
+| Hold, `func` | 0 ps or better at SS, TT and FF | +41.3 SS, +25.5 TT, +15.3 FF | +37.1 SS, +24.1 TT, +12.5 FF | +37.1 SS, +24.1 TT, +12.4 FF | same |
+| Hold, `shift` | same | +15.4 SS, +16.8 TT, +13.3 FF | +23.0 SS, +18.6 TT, +12.5 FF | +23.0 SS, +18.5 TT, +12.4 FF | same |
+| Slew, capacitance | Liberty's 320 ps and the SDC's limits | met, worst slew 256.4 ps (SS) | met, worst slew 249.5 ps (SS), 257.1 ps (FF) | met, worst slew 249.5 ps (SS), 257.1 ps (FF) | `signoff run` (electrical) |
+| Scan-enable slew | at most 288 ps (90% of Liberty's) at every corner | 73.9 ps SS, 67.1 TT, 64.3 FF (release 1.0.1) | under 257.1 ps, the worst slew of any pin | under 257.1 ps | `runs/release_1_0_1.rst` ("Scan enable"), `signoff run` (electrical) |
+| Clock-path slew | at most 80 ps at SS, TT and FF (SDC, `-clock_path`), every pin of both trees | 61.2 SS, 56.9 TT, 54.9 FF | 67.7 SS, 60.5 TT, 59.5 FF | 67.8 SS, 60.5 TT, 59.5 FF | `make check-clock-slew` |
+| Clock-pin slew | at most 60 ps at TT (registers) | 37.4 ps | 44.7 ps | 44.7 ps | `signoff run` (clocks) |
+| Port-register skew | within 5% of the period | 12.5 ps on `clk` at SS | 18.4 ps | 18.4 ps | same |
+| Clock skew, SRAM pins included | at most 56 ps (5%) | 47.8 ps slow, 34.5 ps fast | 43.1 ps slow, 27.3 ps fast | 43.1 ps slow, 27.4 ps fast | `make check-clock-tree` |
+| Clock insertion delay | at most 333 ps (30%) | 293.3 ps slow, 181.4 ps fast | 296.5 ps slow, 181.3 ps fast | 296.5 ps slow, 181.4 ps fast | same |
+| SLVT share | at most 28% of cells | 1.28% | 1.48% | 1.48% | `make check-slvt` |
+| Idle power | at most 15% of full load | 6.83% | 6.78% | 6.81% | `make check-idle-power` |
 | Four-state reset | no control output unknown | pass | pass (same RTL) | pass (patched RTL) | `make check-reset-x` |
-| Scan shift | every chain shifts | 8 chains, pass | 8 chains, pass (the base's chains) | 8 chains, pass (chain 2 at 541 flops) | `make check-scan-shift` |
+| Scan shift | every chain shifts | 8 chains, pass | 8 chains, pass (the base's chains; 48 spare flops left out) | 8 chains, pass (chain 2 at 541 flops; 48 spare flops left out) | `make check-scan-shift` |
 | Static IR drop | 2.5% per rail | VDD 0.92%, VSS 1.28%, 35.5 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | `signoff run` (power, ir) |
-| Router markers | 0 after the main route and after the ECO's | 0 and 0 | 0 and 0 | 0 after the ECO's route (4 passes) | `make signoff` (logs of 5_2_route and 6_1_eco) |
+| Router markers | 0 after the main route and after the ECO's | 0 and 0 | 0 after the main route (7 passes); the timing ECO had nothing to route | 0 after the ECO's route (4 passes) | `make signoff` (logs of 5_2_route and 6_1_eco) |
 | Routing, DRC, LVS, antennas | clean | clean (ASAP7 has no antenna rules) | clean | clean | `signoff run` (routing, drc, lvs, antenna) |
-| Whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `runs/release_1_0_1.rst` |
+| Whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF OPEN (30 passed, `frozen` open on the spare flops, a `tool:` row) | SIGNOFF PASS (31 checks) | `runs/release_1_2.rst` |
 
 The plan estimated 48,000 cells. The first synthesis gave 17,140 cells with a 16-entry coalescing file and 21,824 with 32, the largest accepted size, so `COAL_ENTRIES` is 32 and the planned size is corrected to about 22,000 cells. Nothing was added to reach the estimate.
 
@@ -73,6 +76,14 @@ Release 1.1 adds `INT_STATUS` bit 6 `ABORTED` and its enable in `INT_ENABLE` bit
 
 ![ECO cells (red) beside the register block in the routed narrow outline](runs/eco_detail.png)
 
+## Release 1.2
+
+Release 1.2 places 48 clusters of spare cells in the narrow outline, the tapeout database, in a stage of its own after global placement (`flow/spares.tcl`, `build/narrow/3_1_spares.odb`). A cluster holds seventeen LVT gates and one scan flop at the smallest drives that the flow allows, with a tie cell of each level, and the clusters stand on tiles of at most 19 um over every row region and half that over the control logic (specification, "Spare cells", where the count is derived). Inputs are tied, outputs are open, gates are `dont_touch`, and the flops are free for the tree builder and on no chain or clock net. `make check-spares` holds every cluster to that and to the distance figure on the narrow and ECO final databases, and fails on two planted faults. The scan shift check leaves the spare flops out by name and says how many. Release 1.1's ECO runs on the new database by its own script, which now keeps the spares' `dont_touch` (`eco/README.rst`). The base outline and its databases are release 1.0.1's. Its record is `runs/release_1_2.rst`.
+
+`signoff run -D outline=eco --release` at commit 54fccc4 on that build's ECO layout gave `SIGNOFF PASS` (31 checks). The same with `-D outline=narrow` gave `SIGNOFF FAIL` with 30 checks passed and `frozen` failed on the spare flops, since the release bars take no pending row. Release 1.2's flow is commit 5b6c866, and its views and records are at 54fccc4.
+
+![The narrow outline after the clock tree, spare clusters in green](runs/narrow_placed.png)
+
 ## RTL freeze
 
 The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Neither outline's closure changed it. Release 1.1's change is a patch in `eco/`, outside the frozen RTL.
@@ -81,7 +92,7 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 
 * The cause of release 1.0's `DRT-1231` is inferred from the order of the router's messages, not traced; it has not come back in four ECO routes since the rule left M1 to M3.
 * The tree stage's slew estimate of the SRAM legs and of long trunk nets differs from extraction by up to 13 ps either way, so only the final check judges them. The narrow outline's clock skew at SS is 52.2 ps (limit 56) and its worst hold is +5.8 ps at FF.
-* An ECO's detailed route still walks the whole block, about ten minutes however small the change.
+* An ECO's detailed route walks the whole block however small the change. In the release 1.2 build, release 1.1's ECO (34 nets) took 20 min 12 s in it, 3 min 49 s of pin access and 16 min 23 s of routing, on eight threads beside another sign-off run (`build/eco/logs/6_1_eco.log`), and the router rewrote 519 nets where 34 had lost their wires.
 * The supply sources are an assumed regular bump array, not the chip's bump plan (specification, "Supply sources"). Over the narrow die the VDD pads at 160.96 um overhang its east edge by 1.3 um.
 * A `TENANT_SUM` read can be taken while the second place of the merge queue is full. `+test=merge_tail` reaches that state during the first pass and checks the read against the model, and `tb/inside.sh` counts one such read in that run. The SymbiYosys read proof in `tests/formal/` (abc pdr, narrowed) did not end within 20 minutes, and cannot hold since the bench reaches the state; `tests/formal/README.rst` gives the runs.
 * Mutant survivors, none of which changes anything the specification defines at the ports or registers (arguments from reading the RTL, not from a proof unless stated):
@@ -92,11 +103,12 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
   * 109 loads `address_q` at every gated `pclk` edge while `request` and the synchronised acknowledge are low. The core copies it only while the synchronised request is high, which ends before the next such edge, so the copied address is the same.
 * The stale-demand guard after an abort rests on the sweep's fence (8 cycles) being longer than the sum banks' latency (3 cycles). The bound checker `tb/tra_tb_inside.sv`, run by `tb/inside.sh` in `make ci`, fails when pass 1 takes a demand of an earlier reallocation. With the fence cut to 1 cycle it fails on `+test=abort` while the ports' bench still passes (`[[fault]] fence_below_latency`). A fence of 2 cycles passed seeds 1 to 6 in a copy, so "longer than the latency" is a sufficient condition and not the exact one. The fence's branch for a request left over from the aborted pass (`rtl/tra_sweep.v`, lines 217 and 218) is reached by no run.
 * The RTL also holds a start while a parameter read is in the parameter banks; the specification names only writes.
+* Release 1.2: sign-off's `frozen` check counts the 48 spare flops as added logic of the narrow outline, while `signoff help closing` says that spares need no entry. The item stands open as a `tool:` row in `signoff/pending`, and `make check-spares` stands in for it, so the narrow outline is `SIGNOFF OPEN`, not signed off, and `--release` cannot pass it.
+* Release 1.2: the setup repair after the clock tree took 2,707 s on the narrow outline with spares, against 578 s without, with 1,200 moves against 606. The cause was not traced.
 * The LEF abstract lists the implant layers (LVTN, LVTP, SLVTN, SLVTP) among its obstructions, as OpenROAD's `write_abstract_lef` writes them.
 * The SRAMs have a typical timing view only, so every figure through an SRAM at SS and FF is an estimate.
 
 * Release 1.1: the rule that a set of `ABORTED` wins over a clear in the same cycle cannot be reached from the ports, and is checked only by the unit bench, which sign-off's coverage and mutants do not count. No mutant of sign-off's draw fell in the new lines. The ECO's gates were written by hand, found by simulating signatures of the frozen netlist's nets, and are proved by `equiv` and `rtl` with `scan_en` at 0; their shift mode rests on the scan shift check.
-* The ECO's detailed route walks the whole block, about 30 minutes for 34 nets beside other runs, as the stage of release 1.0.1 did.
 
 ## Documents
 
@@ -106,7 +118,7 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
 | [doc/specification.rst](doc/specification.rst) | units, pipeline, coalescing file, drain, sweep, clocks, resets, gating, size, floorplan of both outlines, scan |
 | [doc/integration.rst](doc/integration.rst) | what the chip's owner needs: outlines and pins by edge, port budgets, clocks and insertion delays, resets, scan, supplies and the assumed bumps, views |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the tests that cover them |
-| [eco/](eco/README.rst) | release 1.1's ECO: the RTL and bench patches, the layout script and their make targets |
+| [eco/](eco/README.rst) | release 1.1's ECO: the RTL and bench patches, the layout script and their make targets, and what it needed on the database with spares |
 | [views/](views/) | LEF abstract and Liberty models at SS, TT and FF of each outline and of the ECO (`make views-commit`) |
 | [runs/pins.csv](runs/pins.csv) | every pin of both outlines side by side (`make OUTLINE=narrow pin-report`) |
 | [model/](model/) | Python reference model (`REFERENCE.rst`) and Murphi protocol models (`README.rst`) |
@@ -126,9 +138,9 @@ Each target builds the base outline in `build/flow`; with `OUTLINE=narrow` it bu
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `global`, `place` | synthesis, floorplan with scan flops and grid, global placement with scan chains, placement with timing repair (the narrow outline starts at its floorplan) |
+| `make synth`, `floorplan`, `global`, `place` | synthesis, floorplan with scan flops and grid, global placement with scan chains, placement with timing repair (the narrow outline starts at its floorplan, and places its spare cells between global placement and repair) |
 | `make cts`, `route`, `gds` | clock tree with its repair; global and detailed route; fill, extraction, ECO, final database and GDS |
-| `make checks` | the project's own checks (utilisation, SLVT share, idle power, four-state reset, scan shift, clock tree, clock slew), logs in `build/checks` or `build/checks-narrow` |
+| `make checks` | the project's own checks (utilisation, SLVT share, idle power, four-state reset, scan shift, clock tree, clock slew, and the spares on the narrow outline and the ECO), logs in `build/checks` or `build/checks-OUTLINE` |
 | `make views` | hand-off views of the final layout in the build folder's `views/`: LEF abstract, netlist, standalone SDC by mode, SPEF and a Liberty model at SS, TT and FF, each read back; `make views-commit` copies the LEF and Liberty files to `views/OUTLINE/` |
 | `make OUTLINE=narrow check-pins`, `pin-report` | the narrow outline's pins held to the base's, and `runs/pins.csv` |
 | `make signoff` | both outlines from a clean checkout to GDS, the narrow one beside the base from the base's global placement, and the ECO on the narrow one, then for each its views, the whole `signoff run` and the own checks, and the pin checks of the narrow outline and the ECO and the pin report |

@@ -825,7 +825,7 @@ Each gate's inputs go to the level of its least leakage state in the LVT TT Libe
 
 The narrow outline's rows form three regions: the middle band (163.3 x 31.3 um) and the column between the flow table and the sum banks, north and south of the band (33.0 x 44.3 um each). Each region is cut into equal tiles no larger than the pitch of 19 um, 9 by 2 in the band and 2 by 3 in each half of the column, 30 tiles of 18.1 x 15.7 um and 16.5 x 14.8 um. A cluster stands at the centre of every tile that holds placed logic, which is all 30. The control logic gets half the pitch: a tile in which the control flops are a quarter or more of the flops is split in four, with a cluster in each quarter. The control flops are found by name, those of the register block (``u_apb_regs``), the bridge (``u_apb_bridge``), ``tra_ctrl`` (``u_ctrl``), the output stage (``u_alw_out``) and the sweep's state, pass, counters and valid flags. Six tiles are split: three in the south half of the band's east end, under the output stage and the sweep's control, and the west half of the north column, under the register block, ``tra_ctrl`` and the bridge. That gives 24 clusters over the logic and 24 over the control logic, 48 in all, with 912 cells (98.7 um2, 0.50% of the core). The plan's estimate was about 32 clusters and 2% of the placed cells. The T shape of the rows needs 30 tiles where a plain 19 um grid over the same area needs 24, and the control logic spreads over six of them, so the count is 48, 3.2% of the 28,848 placed cells of the release 1.1 narrow layout.
 
-With a cluster at a tile's centre, no cell of the tile is further from it than half the tile's diagonal, 12.0 um over the logic and 6.0 um over the control logic. The limits are 15 um and 7.5 um. No cluster stands over an SRAM, in the 6 um channels beside the flow-table macros or in the parameter banks' east channel, because none of these holds rows.
+With a cluster at a tile's centre, no cell of the tile is further from it than half the tile's diagonal, 12.0 um over the logic and 6.0 um over the control logic. The limits are 15 um and 7.5 um, and ``make check-spares`` measured 12.0 um and 6.1 um from the clusters' centres on release 1.2's final layouts. No cluster stands over an SRAM, in the 6 um channels beside the flow-table macros or in the parameter banks' east channel, because none of these holds rows.
 
 .. figure:: ../runs/narrow_placed.png
 

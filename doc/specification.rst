@@ -716,7 +716,7 @@ The cell count was taken at the first synthesis of the full RTL (``make synth``)
      - 3,872
      - 2,973 um2
 
-Both counts are far below the estimate, so the file takes the largest accepted size, 32 entries, and the planned size of the block is corrected to about 22,000 cells. Nothing was added or removed to approach the estimate. The sign-off limit on the synthesised cell count (at most 1.5 times the planned size) is met by a wide margin.
+Both counts are far below the estimate, so the file takes the largest accepted size, 32 entries, and the planned size of the block is corrected to about 22,000 cells. Nothing was added or removed to approach the estimate. Sign-off's ``size`` check bounds the synthesised cell count at 1.5 times the planned size, 33,000 cells, which the 21,812 synthesised cells meet.
 
 Floorplan
 ---------

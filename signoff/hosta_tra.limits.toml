@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 48,000 cells
-cells = 96000
+# planned size: the estimate of 48,000 cells, corrected to 22,000 at the first
+# synthesis with 32 coalescing entries (sign-off allows 1.5 times this)
+cells = 22000
 
 [limits]
 ir_drop_pct = 2.5

@@ -22,7 +22,7 @@ Each figure names the run that gave it. All three columns come from `make signof
 | Bench runs | all pass | 12 of 12, and on both netlists | 12 of 12, and on both netlists | 12 of 12 on the patched RTL and the ECO's netlist (`abort_interrupt` added) | `signoff run` (bench, gatesim) |
 | Line and branch coverage | at least 90% | 99.5% and 98.8% | same RTL | 99.5% and 98.8% | `signoff run` (coverage) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same RTL | 28 of 30, 17 of 20 | `signoff run` (mutants) |
-| Cell count | planned about 22,000 (see below) | 21,812 synthesised with 12 SRAMs | the base's netlist, frozen | 21,686 synthesised from the patched RTL (the equivalence reference only) | `signoff run` (size, frozen) |
+| Cell count | planned about 22,000 (see below); sign-off bound 33,000 synthesised | 21,812 synthesised with 12 SRAMs | the base's netlist, frozen | 21,686 synthesised from the patched RTL (the equivalence reference only) | `signoff run` (size, frozen) |
 | Frozen netlist | logic, ports and pin order of the base's scan-stitched netlist | (start; `3_1_global.odb` identical to release 1.0's) | ports and pin order: 0 changes. Logic: the 48 spare flops counted as added, open as a `tool:` row (below) | 18 cells added; none removed, moved or resized; ports, pins, pin order, outline, clock tree and placement kept | `signoff run` (frozen) |
 | Spare cells | about 2% of the placed cells; every cell within about 15 um of a cluster, half that over the control logic | none | 48 clusters, 912 cells (3.2%); worst 12.0 um over the logic, 6.1 um over the control logic; pass | the same 48, untouched; pass | `make check-spares` |
 | Starting utilisation | 51% base, 56% narrow | 50.84% | 56.25% (56.75% with the spares) | 56.25% (the narrow floorplan) | `make check-utilisation`, `make check-spares` |

@@ -363,11 +363,13 @@ Both resets are active low and asserted asynchronously. Each enters through a ``
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles
-     - clears the registers of the core, then writes zero to all words of the twelve SRAMs in a 256-cycle initialisation. ``upd_ready`` and ``alw_valid`` are low from the second ``clk`` edge after ``rst_n`` falls until initialisation ends, at most 270 cycles after ``rst_n`` rises. An APB transfer that the core has taken but not answered completes with ``apb_pslverr``. The APB side of the bridge is not reset
+     - clears the registers of the core, then writes zero to all words of the twelve SRAMs in a 256-cycle initialisation. ``upd_ready`` and ``alw_valid`` are low at every rising edge of ``clk`` from the second after ``rst_n`` falls until initialisation ends, at most 270 cycles after ``rst_n`` rises. An APB transfer that the core has taken but not answered completes with ``apb_pslverr``. The APB side of the bridge is not reset
    * - ``prst_n``
      - ``pclk``
      - 4 ``pclk`` cycles
-     - clears the APB side of the clock-domain bridge and the ``irq`` flop. ``irq`` and ``apb_pready`` are low during it. A transfer in its access phase when ``prst_n`` falls is carried out in the core whole or not at all, and completes with ``apb_pslverr`` if ``apb_penable`` is still high afterwards. The core's registers, memories and the update and allowance traffic are not affected
+     - clears the APB side of the clock-domain bridge and the ``irq`` flop. ``apb_pready`` and ``irq`` are low at every rising edge of ``pclk`` from the second after ``prst_n`` falls for as long as ``prst_n`` is low. A transfer in its access phase when ``prst_n`` falls is carried out in the core whole or not at all, and completes with ``apb_pslverr`` if ``apb_penable`` is still high afterwards. The core's registers, memories and the update and allowance traffic are not affected
+
+These edges are those of release 1.3's layout, the reset ECO on release 1.1's ECO of the narrow outline. In the base outline, the narrow outline and release 1.1's ECO these four outputs are low only from the third edge (``doc/interface.rst``).
 
 Both resets together act as each alone, so the chip needs no order between them. The SDC treats both pins as asynchronous inputs, bounded by one core period to their synchronisers and with no hold check.
 

@@ -146,6 +146,8 @@ All signals are active high unless the name ends in ``_n``.
      - north
      - scan chain outputs, low in the RTL
 
+Each clock can run at any frequency up to the one in the table, as long as ``clk`` is at least as fast as ``pclk``. ``pclk`` may stop while no APB transfer is open. The core and its ports go on meanwhile, and ``irq`` keeps its value until ``pclk`` runs again.
+
 Rate updates
 ------------
 
@@ -172,9 +174,9 @@ An update is taken at a rising edge of ``clk`` where ``upd_valid`` and ``upd_rea
 
 Each of the 4,096 flows is invalid after reset. An install makes an invalid flow valid with the given tenant and rate. An update changes the rate of a valid flow. A remove makes a valid flow invalid. The sum of tenant t is the sum of the rates of its valid flows.
 
-These are errors: an install of a valid flow, an update or remove of an invalid flow, and op 00. An error changes no flow and no sum, adds one to ``ERR_COUNT``, and sets its bit in ``INT_STATUS``.
+These are errors: an install of a valid flow, an update or remove of an invalid flow, and op 00. An error changes no flow and no sum, adds one to ``ERR_COUNT``, and sets its bit in ``INT_STATUS``. Every read of ``ERR_COUNT`` or ``INT_STATUS`` that starts at least 8 cycles after the update was taken includes the error.
 
-``upd_ready`` is low in the cycle after every taken update, so at most one update is taken every two cycles. It is also low while the core is in reset or initialisation, and while the block holds back because the coalescing file is full. With no more distinct tenants in flight than the coalescing file has entries (32), and outside the first pass of a reallocation, the block takes one update every two cycles without a break. During the first pass a stream of updates for distinct tenants that all fall in one sum bank (all even or all odd) is taken at a lower rate, given in the specification.
+``upd_ready`` is low in the cycle after every taken update, so at most one update is taken every two cycles. It is also low while the core is in reset or initialisation, and while the block holds back because the coalescing file is full. With no more distinct tenants in flight than the coalescing file has entries (32), the block takes one update every two cycles without a break, during a reallocation and its first pass as well. With more, a stream of updates for distinct tenants that all fall in one sum bank (all even or all odd) is taken at a lower rate during the first pass, given in the specification. A coalescing file that the first pass has left full stays full while such a stream goes on, and each ``TENANT_SUM`` read of a tenant in that bank then delays the stream by one cycle, until the file drains.
 
 An update is part of every later read of its tenant's sum (``TENANT_SUM``) once the read starts at least 8 cycles after the update was taken. Updates of one flow take effect in the order they were taken. Updates of different flows are independent, so their order does not matter to any sum.
 
@@ -240,7 +242,7 @@ Each tenant's demand is taken from its sum at one clock edge of the first pass, 
 Abort
 -----
 
-Writing ``CTRL.ABORT`` with 1 ends a running reallocation at once. Words already queued for the output but not yet offered are discarded. A word already offered on ``alw_valid`` stays offered until it is taken. An aborted reallocation therefore ends without a ``last`` word, and its epoch is not used again. ``STATUS.ABORTED``, ``INT_STATUS.DONE`` and ``INT_STATUS.ABORTED`` are set, and ``REMAINDER``, ``SHARE`` and ``STATUS.CONVERGED`` keep the values of the last completed reallocation. An abort with no reallocation running does nothing.
+Writing ``CTRL.ABORT`` with 1 ends a running reallocation at once. Words already queued for the output but not yet offered are discarded. A word already offered on ``alw_valid`` stays offered until it is taken. An aborted reallocation therefore ends without a ``last`` word, unless the word offered is tenant 511's. That word is still taken with ``last`` set, although the reallocation counts as aborted. The epoch of an aborted reallocation is not used again. ``STATUS.ABORTED``, ``INT_STATUS.DONE`` and ``INT_STATUS.ABORTED`` are set, and ``REMAINDER``, ``SHARE`` and ``STATUS.CONVERGED`` keep the values of the last completed reallocation. An abort with no reallocation running does nothing.
 
 APB registers
 -------------
@@ -326,9 +328,9 @@ Every access is a standard APB4 transfer. ``apb_pready`` is low for a few ``pclk
      - 0
      - 23:0 cap C, 31:24 weight w of tenant t (t = 0 to 511)
 
-``STATUS.BUSY`` is high from the start of a reallocation until its last word is taken or it is aborted. A reallocation completes when its last word is taken: ``REMAINDER``, ``SHARE``, ``STATUS.CONVERGED`` and ``INT_STATUS.DONE`` are updated then, and a pending parameter write is applied. ``STATUS.ABORTED`` is cleared at the next start. ``STATUS.EPOCH`` counts modulo 16.
+``STATUS.BUSY`` is high from the start of a reallocation until its last word is taken or it is aborted. A reallocation completes when its last word is taken: ``REMAINDER``, ``SHARE``, ``STATUS.CONVERGED`` and ``INT_STATUS.DONE`` are updated then, and a pending parameter write is applied. ``STATUS.ABORTED`` is cleared at the next start, so after ``START`` and ``ABORT`` written together it reads 0 once the write has completed, and ``INT_STATUS.ABORTED`` is the record of the abort. ``STATUS.EPOCH`` counts modulo 16.
 
-``CTRL.START`` and ``CTRL.ABORT`` act only when byte 1 is strobed. Written together, the running reallocation is aborted and a new one is started. A start request that finds one already held is dropped. A held start begins as soon as the running reallocation completes or is aborted. ``INT_STATUS`` clears only the strobed bytes. A parameter write with no byte strobed still takes the pending register during a reallocation. ``STATUS.PENDING`` is high while a parameter write waits for the end of a reallocation. ``INT_STATUS.DONE`` is set when a reallocation completes or is aborted.
+``CTRL.START`` and ``CTRL.ABORT`` act only when byte 1 is strobed. Written together, the running reallocation is aborted and a new one is started. When a start is already held, the held start is that new one and the written start is dropped. A start request that finds one already held is dropped. A held start begins as soon as the running reallocation completes or is aborted. ``INT_STATUS`` clears only the strobed bytes. A parameter write with no byte strobed still takes the pending register during a reallocation. ``STATUS.PENDING`` is high while a parameter write waits for the end of a reallocation. ``INT_STATUS.DONE`` is set when a reallocation completes or is aborted.
 
 ``INT_STATUS.ABORTED`` is set when a running reallocation is aborted, whether ``CTRL.ABORT`` is written alone or together with ``CTRL.START``. It is set at the same ``clk`` edge as ``DONE``, so an abort sets both bits and a completion sets ``DONE`` alone. An abort with no reallocation running sets neither. An abort that meets the taking of the last word in one cycle counts as an abort. Both bits are set before the ``CTRL`` write that aborts completes, so a read that follows the write sees them. When the setting of ``ABORTED`` and a write that clears it meet in one ``clk`` cycle, the set wins and the bit stays set. A core reset clears ``INT_STATUS.ABORTED`` and ``INT_ENABLE`` bit 6, and an APB reset leaves both. Before release 1.1, bit 6 of both registers reads 0 and ignores writes.
 
@@ -336,7 +338,7 @@ Every access is a standard APB4 transfer. ``apb_pready`` is low for a few ``pclk
 
 ``ERR_COUNT`` is cleared by any write, whatever the data and strobes, and the write completes without error. When an update error and a write that clears ``ERR_COUNT`` or an ``INT_STATUS`` bit meet in one cycle, the order is free: the error may be counted or not.
 
-The timer counts ``clk`` cycles while ``CTRL.TIMER_EN`` is set, and restarts from 0 when a reallocation starts or the bit is set. When it reaches ``PERIOD`` it requests a start. A ``PERIOD`` of 0 requests a new start as soon as the last one ends, so reallocations run back to back.
+The timer counts ``clk`` cycles while ``CTRL.TIMER_EN`` is set and requests a start when it reaches ``PERIOD``. It restarts from 0 at every start, so a timer start comes ``PERIOD`` + 2 cycles after the last start, whether the timer or a write made that one, or when the running reallocation ends if that is later. The timer also restarts when ``TIMER_EN`` changes from 0 to 1, and writing 1 while the bit is 1 does not restart it. A count at or above a newly written ``PERIOD`` requests a start at once. A ``PERIOD`` of 0 requests a new start as soon as the last one ends, so reallocations run back to back.
 
 Parameter and sum accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +364,7 @@ Parameter and sum accesses
      - the exact sum, with every update taken at least 8 cycles before the read started
      - waits until the first pass ends, then as without a reallocation
    * - ``TENANT_DEMAND`` read
-     - the last snapshot of the tenant
+     - the last snapshot of the tenant. After an abort in the first pass, either the aborted pass's snapshot or the one before it
      - waits until the first pass ends; gives this reallocation's snapshot
    * - other registers
      - at once
@@ -377,9 +379,11 @@ Reset and initialisation
 
 Both resets are asserted asynchronously and are active low. ``rst_n`` must be held low for at least 4 cycles of ``clk``, and ``prst_n`` for at least 4 cycles of ``pclk``. Each clock must run during its reset.
 
-A core reset (``rst_n``) clears every register of the core and then clears all twelve memories in an initialisation of 256 cycles. From the second rising edge of ``clk`` after ``rst_n`` falls until initialisation ends, ``upd_ready`` and ``alw_valid`` are low and all flows are invalid. Initialisation ends at most 270 cycles after ``rst_n`` rises. Afterwards every flow is invalid, every sum, cap, weight and demand is 0, and every register has its reset value. Updates taken or words offered before the reset are lost. An APB transfer that the core has taken but not yet answered when ``rst_n`` falls completes with ``apb_pslverr`` high and has no effect. One that the core has already answered completes with that answer, and the reset then clears whatever it changed. A transfer that starts during the reset or the initialisation waits and completes normally after it.
+A core reset (``rst_n``) clears every register of the core and then clears all twelve memories in an initialisation of 256 cycles. At every rising edge of ``clk`` from the second after ``rst_n`` falls until initialisation ends, ``upd_ready`` and ``alw_valid`` are low and all flows are invalid. Initialisation ends at most 270 cycles after ``rst_n`` rises. Afterwards every flow is invalid, every sum, cap, weight and demand is 0, and every register has its reset value. Updates taken or words offered before the reset are lost. An APB transfer that the core has taken but not yet answered when ``rst_n`` falls completes with ``apb_pslverr`` high and has no effect. One that the core has already answered completes with that answer, and the reset then clears whatever it changed. A transfer that starts during the reset or the initialisation waits and completes normally after it.
 
-An APB reset (``prst_n``) clears only the APB side of the clock-domain bridge and the ``irq`` output, which is low during it. ``apb_pready`` is low during it. A transfer whose access phase is under way when ``prst_n`` falls is either carried out whole in the core or not at all, and if ``apb_penable`` is still high after the reset it is completed with ``apb_pslverr`` high. The core's registers, memories and traffic on the update and allowance ports are not affected.
+An APB reset (``prst_n``) clears only the APB side of the clock-domain bridge and the ``irq`` output. At every rising edge of ``pclk`` from the second after ``prst_n`` falls, for as long as ``prst_n`` is low, ``apb_pready`` and ``irq`` are low. A transfer that starts while ``prst_n`` is low waits and completes normally after the reset if its setup phase comes at the second rising edge of ``pclk`` after the fall or later. One whose setup phase comes at the first edge is answered with ``apb_pslverr`` high after the reset. A transfer whose access phase is under way when ``prst_n`` falls is either carried out whole in the core or not at all, and if ``apb_penable`` is still high after the reset it is completed with ``apb_pslverr`` high. The core's registers, memories and traffic on the update and allowance ports are not affected.
+
+Only release 1.3's layout, the reset ECO on release 1.1's ECO of the narrow outline, holds ``upd_ready``, ``alw_valid``, ``apb_pready`` and ``irq`` low from the second edge. In the base outline, the narrow outline and release 1.1's ECO these four outputs fall one edge later, so they can still be high as sampled at the second edge and are low from the third.
 
 Both resets together act as each alone.
 

@@ -261,7 +261,7 @@ The delta is ``+rate`` for an install, ``rate - old`` for an update and ``-old``
 
 Two kinds of paths leave an SRAM output without a register first, and both are one-cycle read-modify-writes that never stall. At U3 the flow-table read data feeds the error decode, the delta subtractor, the tenant select and the write-back mux, ending at the merge queue, the ``err_*`` flops and the flow-table write data. At D3 a sum-bank output feeds the drain adder when the bank was read at the previous edge. Every other use of SRAM data is registered first. The readers' register takes the bank word through a two-way bank select, which is the only gate in front of it.
 
-``upd_ready`` is granted against a free place in the merge queue. A place is counted as taken by every update in U1, U2 or U3 and by every queue entry that does not merge at this edge, and ``upd_ready`` is raised only when at most one place is taken, so the queue never overflows and U2 and U3 never wait. U3 counts as a place even when it fails, which keeps SRAM data out of the ``upd_ready`` path. After an error ``upd_ready`` can therefore come one cycle later than it could.
+``upd_ready`` is granted against a free place in the merge queue. A place is counted as taken by every update in U1, U2 or U3 and by every queue entry that does not merge at this edge, and ``upd_ready`` is raised only when at most one place is taken, so the queue never overflows and U2 and U3 never wait. U3 counts as a place even when it fails, which keeps SRAM data out of the ``upd_ready`` path. After an error ``upd_ready`` can therefore come one cycle later than it could, but only while the head of the queue waits for a full file. Otherwise the head merges at every edge and U1 to U3 hold one update at most, because accepts are two edges apart, so at most one place is taken and the full rate is unaffected.
 
 Coalescing file
 ~~~~~~~~~~~~~~~
@@ -388,16 +388,16 @@ An APB sum read waits while ``first_pass`` is high. Afterwards it takes its bank
 Update rate in the first pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Outside the first pass the update side takes one update every two cycles (200 cycles per 100 updates) for any stream, including one of distinct tenants that all fall in one bank, because an engine drains one entry every two edges.
+A stream whose distinct tenants in flight fit in the file is taken at one update every two cycles (200 cycles per 100 updates), in the first pass too, because every merge finds its tenant's entry or a free one and the queue never waits. Outside the first pass any stream keeps that rate while the file has a free entry, because an engine drains one entry every two edges. A one-bank stream of distinct tenants therefore keeps a file that the first pass left full, each drain freeing the entry that the next update needs. An APB sum read of that bank takes the bank ahead of the drain, so each one then delays the stream by one cycle, until the stream slows and the file drains.
 
 During the first pass, consider a stream of distinct tenants that all fall in bank b. Each update needs an entry, and an entry is freed only by its drain, so once the file is full the stream is taken at the rate at which engine b drains. Each drain needs two edges of bank b. With the file full, two or fewer entries are free and the other engine is idle, so the stall condition holds whenever the stall spacing allows it. The cycles then repeat in groups of three: one stall, then one request taken for each bank. Bank b is free at the stall and at the edge that reads the other bank, two edges in three, so engine b drains one entry every three edges. The sustained rate is one update every three cycles, or 300 cycles per 100 updates.
 
-Before the file fills, updates are taken at one every two cycles, so a pass that starts with an empty file averages less. The unit testbench measures 742 cycles of first pass and 258 updates (288 cycles per 100 updates) for installs to 32 even tenants in rotation at 16 entries. At 32 entries the top-level testbench run ``+test=coalesce`` measured 263 cycles per 100 updates for its one-bank stream (figure ``bench_pass1_one_bank_cycles_per_100_updates``). A top-level test of this case should expect at most 300 cycles per 100 updates over the first pass, and 200 outside it. Streams that use both banks keep the full rate far better: distinct tenants spread over both banks measure 200 cycles per 100 updates during the first pass, and a stream with three updates in four for even tenants measures 220.
+Before the file fills, updates are taken at one every two cycles, so a pass that starts with an empty file averages less. The unit testbench measures 742 cycles of first pass and 258 updates (288 cycles per 100 updates) for installs to 32 even tenants in rotation at 16 entries. At 32 entries the top-level testbench run ``+test=coalesce`` measured 263 cycles per 100 updates for its one-bank stream (figure ``bench_pass1_one_bank_cycles_per_100_updates``). A top-level test of this case should expect at most 300 cycles per 100 updates over the first pass, and 200 outside it, plus one cycle for each APB sum read of that bank while the file stays full. Streams that use both banks keep the full rate far better: distinct tenants spread over both banks measure 200 cycles per 100 updates during the first pass, and a stream with three updates in four for even tenants measures 220.
 
 Number of stalls
 ~~~~~~~~~~~~~~~~
 
-The sweep holds its request through the first pass, so in every cycle without a stall one request is taken. Every stall is followed by two cycles without one, so two requests are taken between any two stalls. The first pass takes 512 requests, so it stalls at most 256 times. With the sweep's own budget (below) the longest reallocation is then about 2,168 + 256 = 2,424 cycles, within the 2,600 allowed. The unit testbench counts 230 stalls for the one-bank stream above.
+The sweep holds its request through the first pass, so in every cycle without a stall one request is taken. A stall needs a waiting request and two cycles without a stall before it, so at least one request is taken before the first stall, two between any two stalls and one after the last. The first pass takes 512 requests, so it stalls at most 256 times, and each stall adds one cycle to the reallocation (Cycle budget, below). The unit testbench counts 230 stalls for the one-bank stream above.
 
 Delta width
 ~~~~~~~~~~~
@@ -523,7 +523,7 @@ Cycle budget
    * - total without stalls
      - 2,170
 
-The unit bench measures 2,168 cycles for a full four-pass reallocation with a sum-bank latency of four cycles. A reallocation that ends early, or that skips a divide because Wk is 0, is shorter by about 547 or 26 cycles. With the 384 pass-1 stalls allowed to the drain, the worst case is 2,168 - 1 + 384 = 2,551 cycles, which leaves 49 cycles against the 2,600 allowed. The APB write of ``CTRL.START`` itself takes about 20 more ``clk`` cycles before ``BUSY`` rises, so a testbench that times from the start of that write sees about 2,571. If more margin is needed, the fence can shrink to the sum-bank latency plus one (4), and the limit cycles can be merged into the first divide cycle.
+The unit bench measures 2,168 cycles for a full four-pass reallocation. Its demand source answers one cycle later than ``tra_sum_banks``, so the block needs one cycle less. A reallocation that ends early, or that skips a divide because Wk is 0, is shorter by about 547 or 26 cycles. With at most 256 pass-1 stalls (Number of stalls), the worst case is 2,168 - 1 + 256 = 2,423 cycles, which leaves 177 cycles against the 2,600 allowed. The APB write of ``CTRL.START`` itself takes about 20 more ``clk`` cycles before ``BUSY`` rises, so a testbench that times from the start of that write sees about 2,443. If more margin is needed, the fence can shrink to the sum-bank latency plus one (4), and the limit cycles can be merged into the first divide cycle.
 
 Abort
 ~~~~~
@@ -558,7 +558,7 @@ Tenant t is in bank t[0], word t[8:1]. The parameter banks serve, in priority or
 
 The pending register holds one tenant, 32 bits of data and the four strobes. A ``PARAM`` write during a reallocation fills it and completes at once. A second one completes at once with ``apb_pslverr`` and sets ``INT_STATUS.PARAM_DROP``. A ``PARAM`` read merges the pending bytes into the bank value when the tenant matches. When ``BUSY`` falls, the pending write is stored by read-modify-write, and a held start waits until it has landed. A start also waits while a direct parameter write is in progress or is being presented. In the single cycle in which a write is accepted as the start is issued, the write is stored within three cycles, well inside the fence, so every pass still sees it.
 
-The longest register access wait is a ``PARAM``, ``TENANT_DEMAND`` or ``TENANT_SUM`` read that arrives at a start: fence 8, pass 1 at most 512 + 384 + 8, so about 912 ``clk`` cycles, within the 1,000 stated.
+The longest register access wait is a ``PARAM``, ``TENANT_DEMAND`` or ``TENANT_SUM`` read that arrives at a start: fence 8, pass 1 at most 512 + 256 + 8, so about 784 ``clk`` cycles, within the 1,000 stated.
 
 Output queue
 ------------
@@ -635,7 +635,7 @@ Minimum reset lengths
 
 ``rst_n`` needs 4 ``clk`` cycles. The gated domains receive an edge in the first cycle of ``core_reset`` because every core root enable ORs in ``core_reset``, so one edge clears them and the rest is margin. The core half of the bridge answers an abandoned access in one edge. ``request`` is a level, so the synchroniser needs no reset.
 
-``prst_n`` needs 4 ``pclk`` cycles. ``request`` is low for at least 5 ``pclk`` edges (25 ns). The core sees that within three ``clk`` cycles (3.3 ns) and drops ``acknowledge`` in the next, and the ``acknowledge`` and ``irq`` synchronisers on ``pclk`` settle within two edges, so both halves agree before the reset is released.
+``prst_n`` needs 4 ``pclk`` cycles, and this length also sets the smallest ratio of ``clk`` to ``pclk``. Counting ``pclk`` edges from the fall, the APB reset is asserted at edge 1 and ``request`` is low from edge 2. With the minimum length, ``prst_n`` rises before edge 5 and the reset is released at edge 7, so a transfer set up during the reset can raise ``request`` at edge 8 at the earliest. The ``pclk`` half raises it only while its synchroniser shows ``acknowledge`` low, which is ``acknowledge`` as sampled at edge 6, and then takes a high ``acknowledge`` as the answer. An acknowledge for the access that the reset cut off must therefore reach the ``pclk`` synchroniser by edge 6, four ``pclk`` cycles after ``request`` fell. The core half can raise one only while it still sees ``request`` high. The fall reaches its ``tra_sync`` within one core period (the SDC bounds every crossing by 1,111 ps), the core can still raise ``acknowledge`` at the second edge after that, and ``acknowledge`` takes one more core period to cross back. That is four ``clk`` cycles against four ``pclk`` cycles, so ``clk`` must run at least as fast as ``pclk``. At 900 and 200 MHz it is 4.4 ns against 20 ns. ``rst_n`` sets no bound, because a core reset leaves the ``pclk`` half running and the core half drops ``acknowledge`` only after it has seen ``request`` low.
 
 Clock-gate enables
 ------------------
@@ -693,7 +693,7 @@ Known weaknesses
 * The stale-demand guard after an abort rests on ``SNAP_FENCE`` being larger than the sum-bank latency. The sweep does not compare ``snap_demand_tenant`` with the tenant it expects.
 * A core reset that comes after the core half has raised ``acknowledge`` but before the ``pclk`` half has seen it completes the transfer with its own response, not with ``apb_pslverr``. Its effect is still undone by the reset.
 * ``first_pass`` is an OR of two sweep flops, and the root enables of ``g_upd`` and ``g_sum`` are ORs of flops from several units, not single flops.
-* The worst reallocation has 49 cycles of margin against 2,600 at the sum-bank latency of three cycles. Each added cycle of latency costs one.
+* The worst reallocation has 177 cycles of margin against 2,600 at the sum-bank latency of three cycles. Each added cycle of latency costs one.
 
 Size
 ----

@@ -297,7 +297,7 @@ Clocks
      - 5.0 ns (200 MHz), asynchronous to ``clk``
      - 10 ns (100 MHz), from the same source as ``clk``
 
-In functional use the chip can feed ``clk`` and ``pclk`` from unrelated sources. The crossings between them are all inside the APB bridge. Its request and acknowledge levels and the interrupt level pass through two-flop synchronisers (``tra_sync``), the payload and the response are held steady while the other side reads them, and the SDC bounds each crossing to one core period (1,111 ps) with no hold check. In the ``shift`` mode the tester drives both clocks from one 100 MHz source and the block times them as one clock, so the chip must deliver the two edges to the block's pins together in that mode. The block's tree balances ``pclk`` to the same target as ``clk`` for this reason (``runs/clock_tree.rst``).
+In functional use the chip can feed ``clk`` and ``pclk`` from unrelated sources, each at or below the frequency in the table, with ``clk`` at least as fast as ``pclk`` (``doc/interface.rst``). The crossings between them are all inside the APB bridge. Its request and acknowledge levels and the interrupt level pass through two-flop synchronisers (``tra_sync``), the payload and the response are held steady while the other side reads them, and the SDC bounds each crossing to one core period (1,111 ps) with no hold check. In the ``shift`` mode the tester drives both clocks from one 100 MHz source and the block times them as one clock, so the chip must deliver the two edges to the block's pins together in that mode. The block's tree balances ``pclk`` to the same target as ``clk`` for this reason (``runs/clock_tree.rst``).
 
 Clock tree and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

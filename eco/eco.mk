@@ -30,10 +30,11 @@ $(ECO)/src.key: FORCE
 	@mkdir -p $(ECO)
 	@$(STAMP) $@ -value "python $$(/usr/bin/python3 -V 2>&1)" $(ECO_INPUTS) $(ECO_PATCHES)
 
-ECO_COPY = rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -R $(ECO_COPIED) $(ECO_SRC)/ \
-  && patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/eco/rtl.patch \
-  && patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/eco/tb.patch \
-  && cd $(ECO_SRC) && /usr/bin/python3 model/gen_cases.py
+# A copy in folder $(1) with the patches $(2) applied in order
+eco_copy = rm -rf $(1) && mkdir -p $(1) && cp -R $(ECO_COPIED) $(1)/ \
+  $(foreach patch,$(2),&& patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(CURDIR)/$(patch)) \
+  && cd $(1) && /usr/bin/python3 model/gen_cases.py
+ECO_COPY = $(call eco_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 $(ECO_CASES): $(ECO)/src.key
 	$(call RUN,eco_src,sh -c '$(ECO_COPY)')
@@ -72,4 +73,59 @@ ci-eco: $(ECO)/design.json
 	env BUILD=$(abspath $(ECO)/unit) sh $(ECO_SRC)/tests/unit/run.sh || status=1; \
 	(cd $(ECO_SRC) && /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model) || status=1; \
 	echo "ci-eco: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# Release 1.3 ECO: the reset masks of upd_ready, alw_valid, apb_pready and
+# irq, on top of release 1.1's patches. Its copy, synthesis and function
+# checks are built in build/reset_eco as above.
+RESET_ECO := build/reset_eco
+RESET_ECO_SRC := $(RESET_ECO)/src
+RESET_ECO_PATCHES := $(ECO_PATCHES) eco/reset_rtl.patch eco/reset_tb.patch
+RESET_ECO_CASES := $(RESET_ECO_SRC)/tests/cases/model_replay.hex
+RESET_ECO_SIGNOFF := signoff run signoff/$(BLOCK).toml -D outline=reset_eco -D design=$(RESET_ECO)/design.json \
+  -D synth=$(RESET_ECO)/synth/1_synth.v -D limits=narrow -j 6
+
+.PHONY: reset-eco-src reset-eco-synth reset-eco-bench ci-reset-eco
+
+$(RESET_ECO)/src.key $(RESET_ECO_CASES) $(RESET_ECO)/design.key $(RESET_ECO)/design.json: BUILD = $(RESET_ECO)
+$(RESET_ECO)/synth/1_synth.key $(RESET_ECO)/synth/1_synth.v: BUILD = $(RESET_ECO)
+reset-eco-src reset-eco-synth reset-eco-bench ci-reset-eco: BUILD = $(RESET_ECO)
+
+reset-eco-src: $(RESET_ECO)/design.json
+reset-eco-synth: $(RESET_ECO)/synth/1_synth.v
+
+$(RESET_ECO)/src.key: FORCE
+	@mkdir -p $(RESET_ECO)
+	@$(STAMP) $@ -value "python $$(/usr/bin/python3 -V 2>&1)" $(ECO_INPUTS) $(RESET_ECO_PATCHES)
+
+$(RESET_ECO_CASES): $(RESET_ECO)/src.key
+	$(call RUN,eco_src,sh -c '$(call eco_copy,$(RESET_ECO_SRC),$(RESET_ECO_PATCHES))')
+
+$(RESET_ECO)/design.key: $(RESET_ECO_CASES) FORCE
+	@$(STAMP) $@ $(RESET_ECO_SRC)/design.json eco/design_json.py
+
+$(RESET_ECO)/design.json: $(RESET_ECO)/design.key
+	$(call RUN,eco_design,/usr/bin/python3 eco/design_json.py $(RESET_ECO_SRC) $@)
+
+$(RESET_ECO)/synth/1_synth.key: $(RESET_ECO)/design.json FORCE
+	@mkdir -p $(RESET_ECO)/synth
+	@$(STAMP) $@ -tool yosys -json $(RESET_ECO)/design.json $(addprefix $(RESET_ECO_SRC)/,flow/synth.tcl $(SETUP))
+
+$(RESET_ECO)/synth/1_synth.v: $(RESET_ECO)/synth/1_synth.key
+	$(call RUN,1_synth,env -C $(RESET_ECO_SRC) OUT=$(abspath $(RESET_ECO)/synth) BLOCK_DIR=$(BLOCK_DIR) yosys -c flow/synth.tcl)
+
+reset-eco-bench: $(RESET_ECO)/design.json $(RESET_ECO)/synth/1_synth.v
+	@status=0; \
+	$(RESET_ECO_SIGNOFF) --only design,bench,coverage,mutants --out build/signoff/reset_eco-function || status=1; \
+	env BUILD=$(abspath $(RESET_ECO)/inside) $(RESET_ECO_SRC)/tb/inside.sh || status=1; \
+	env BUILD=$(abspath $(RESET_ECO)/unit) sh $(RESET_ECO_SRC)/tests/unit/run.sh || status=1; \
+	(cd $(RESET_ECO_SRC) && /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model) || status=1; \
+	exit $$status
+
+ci-reset-eco: $(RESET_ECO)/design.json
+	@status=0; start=$$(date +%s); \
+	$(RESET_ECO_SIGNOFF) --only design,bench,coverage,mutants --out build/signoff/ci-reset_eco || status=1; \
+	env BUILD=$(abspath $(RESET_ECO)/unit) sh $(RESET_ECO_SRC)/tests/unit/run.sh || status=1; \
+	(cd $(RESET_ECO_SRC) && /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model) || status=1; \
+	echo "ci-reset-eco: $$(( $$(date +%s) - start )) s"; \
 	exit $$status

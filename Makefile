@@ -27,6 +27,20 @@ CHECKS_SPARES ?= $(NARROW_BUILD)/spares.txt
 PINS_BASE_DB ?= $(NARROW_BUILD)/6_final.odb
 PINS_NARROW_DB ?= $(BUILD)/6_final.odb
 UTILISATION_TARGET ?= 56
+else ifeq ($(OUTLINE),reset_eco)
+# The reset masks of release 1.3, in spare gates of the ECO's final
+# database. Its checks read the twice-patched RTL, and the spares that it
+# uses are named in its own list.
+BUILD := build/reset_eco
+CHECKS_DB ?= $(BUILD)/6_final.odb
+CHECKS_FLOORPLAN_DB ?= $(NARROW_BUILD)/2_floorplan.odb
+CHECKS_SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECKS_RTL ?= $(BUILD)/src/rtl
+CHECKS_SPARES ?= $(NARROW_BUILD)/spares.txt
+CHECKS_SPARES_USED ?= $(if $(wildcard $(BUILD)/spares_used.txt),$(shell cat $(BUILD)/spares_used.txt))
+PINS_BASE_DB ?= build/eco/6_final.odb
+PINS_NARROW_DB ?= $(BUILD)/6_final.odb
+UTILISATION_TARGET ?= 56
 else
 BUILD := build/$(OUTLINE)
 START_DB := $(BASE_BUILD)/3_1_global.odb
@@ -150,7 +164,7 @@ else
 PLACE_START_DB := $(BUILD)/3_1_spares.odb
 endif
 
-ifneq ($(OUTLINE),eco)
+ifeq ($(filter eco reset_eco,$(OUTLINE)),)
 # Legal placement with timing repair
 $(BUILD)/3_2_place.key: $(PLACE_START_DB) FORCE
 	@$(STAMP) $@ -tool openroad $< flow/repair.tcl flow/modes.tcl $(SDC) $(OPEN)
@@ -210,7 +224,7 @@ eco-trial: $(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef
 	$(call RUN,6_1_eco_trial,env THREADS=$(ECO_THREADS) ECO_OUT=$(ECO_TRIAL) ECO_HOLD_MARGIN=20 openroad -exit -no_init flow/eco.tcl)
 	@grep -E "^eco:|Number of violations|RSZ-00(46|32)" $(BUILD)/logs/6_1_eco_trial.log
 
-else
+else ifeq ($(OUTLINE),eco)
 
 # Functional ECO: INT_STATUS and INT_ENABLE bit 6 on the narrow outline's
 # final database, timed on its parasitics. The narrow outline is built by
@@ -227,6 +241,23 @@ $(BUILD)/6_1_eco.key: $(ECO_START) $(NARROW_BUILD)/6_final.spef FORCE
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
 	$(call RUN,6_1_eco,env THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_SPEF=$(NARROW_BUILD)/6_final.spef \
 	  ECO_CHAINS_IN=$(BASE_BUILD)/scan_chains.txt openroad -exit -no_init eco/abort_interrupt.tcl)
+else
+
+# Reset masks in spare gates of the ECO's final database, timed on its
+# parasitics. The ECO is built by its own make.
+RESET_ECO_START := build/eco/6_final.odb
+$(RESET_ECO_START) build/eco/6_final.spef build/eco/scan_chains.txt: FORCE
+	@$(MAKE) OUTLINE=eco $(RESET_ECO_START)
+
+$(BUILD)/6_1_eco.key: $(RESET_ECO_START) build/eco/6_final.spef build/eco/scan_chains.txt FORCE
+	@mkdir -p $(BUILD)
+	@$(STAMP) $@ -tool openroad $< build/eco/6_final.spef build/eco/scan_chains.txt \
+	  eco/reset_outputs.tcl flow/route_layers.tcl flow/slack.tcl flow/modes.tcl $(SDC) $(OPEN)
+
+$(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
+	$(call RUN,6_1_eco,env THREADS=$(ECO_THREADS) ECO_START=$(RESET_ECO_START) ECO_SPEF=build/eco/6_final.spef \
+	  ECO_CHAINS_IN=build/eco/scan_chains.txt openroad -exit -no_init eco/reset_outputs.tcl)
+	@grep "^eco:" $(BUILD)/logs/6_1_eco.log
 endif
 
 # Final database, DEF and netlist
@@ -277,6 +308,7 @@ ci:
 	/usr/bin/python3 -m pytest -q tests/model
 	env BUILD=build/inside tb/inside.sh
 	$(MAKE) ci-eco
+	$(MAKE) ci-reset-eco
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml -j 6 --early $(BUILD)/3_1_global.odb --out build/signoff/ci-early
 
@@ -291,6 +323,13 @@ pictures: $(BUILD)/6_final.gds
 	  openroad -exit -no_init eco/cell_marks.tcl > $(BUILD)/logs/pictures.log 2>&1
 	env PICTURE_WINDOW="88 66 118 102" PICTURE_MARKS=$(BUILD)/eco_cells.txt \
 	  $(PYTHON_EXE) flow/picture.py metal $(BUILD)/6_final.gds runs/eco_detail.png \
+	  $(BUILD)/klayout.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp
+else ifeq ($(OUTLINE),reset_eco)
+pictures: $(BUILD)/6_final.gds
+	env MARK_DB=$(BUILD)/6_final.odb MARK_LIST=$(BUILD)/spares_used.txt MARK_FILE=$(BUILD)/spare_marks.txt \
+	  openroad -exit -no_init eco/cell_marks.tcl > $(BUILD)/logs/pictures.log 2>&1
+	env PICTURE_MARKS=$(BUILD)/spare_marks.txt \
+	  $(PYTHON_EXE) flow/picture.py metal $(BUILD)/6_final.gds runs/reset_eco_routed.png \
 	  $(BUILD)/klayout.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp
 else
 pictures: $(BUILD)/4_cts.odb $(BUILD)/6_final.gds
@@ -312,23 +351,28 @@ endif
 
 SIGNOFF_RUN := $(if $(filter base,$(OUTLINE)),full,full-$(OUTLINE))
 
-# Both outlines and the ECO. The narrow one starts from the base's global
-# placement and is built beside the rest of the base, on its own threads.
-# The ECO starts from its final database while it is judged. The narrow
-# outline's pins are held to the base's final ones, and the ECO's to the
-# narrow outline's. Each is judged even when another fails.
+# Both outlines and the two ECOs. The narrow one starts from the base's
+# global placement and is built beside the rest of the base, on its own
+# threads. Release 1.1's ECO starts from its final database, and release
+# 1.3's from the ECO's while that is judged. The narrow outline's pins are
+# held to the base's final ones, and each ECO's to those of its start.
+# Each is judged even when another fails.
 signoff:
 	@$(MAKE) OUTLINE=base $(BASE_BUILD)/3_1_global.odb
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) OUTLINE=base signoff-outline > build/signoff/make_base.log 2>&1 & base=$$!; \
 	$(MAKE) OUTLINE=narrow $(NARROW_BUILD)/6_final.gds || status=1; \
 	$(MAKE) OUTLINE=narrow signoff-outline > build/signoff/make_narrow.log 2>&1 & narrow=$$!; \
-	$(MAKE) OUTLINE=eco signoff-outline || status=1; \
+	$(MAKE) OUTLINE=eco build/eco/6_final.gds || status=1; \
+	$(MAKE) OUTLINE=eco signoff-outline > build/signoff/make_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) OUTLINE=reset_eco signoff-outline || status=1; \
+	wait $$eco || status=1; \
 	wait $$narrow || status=1; \
 	wait $$base || status=1; \
-	cat build/signoff/make_base.log build/signoff/make_narrow.log; \
+	cat build/signoff/make_base.log build/signoff/make_narrow.log build/signoff/make_eco.log; \
 	$(MAKE) OUTLINE=narrow check-pins pin-report || status=1; \
 	$(MAKE) OUTLINE=eco check-pins || status=1; \
+	$(MAKE) OUTLINE=reset_eco check-pins || status=1; \
 	exit $$status
 
 # One outline: its views, the whole sign-off run and the project's checks.
@@ -339,6 +383,10 @@ SIGNOFF_INPUTS := $(BUILD)/6_final.gds
 ifeq ($(OUTLINE),eco)
 SIGNOFF_VARS += -D limits=narrow -D design=build/eco/design.json -D synth=build/eco/synth/1_synth.v
 SIGNOFF_INPUTS += build/eco/design.json build/eco/synth/1_synth.v
+endif
+ifeq ($(OUTLINE),reset_eco)
+SIGNOFF_VARS += -D limits=narrow -D design=build/reset_eco/design.json -D synth=build/reset_eco/synth/1_synth.v
+SIGNOFF_INPUTS += build/reset_eco/design.json build/reset_eco/synth/1_synth.v
 endif
 
 signoff-outline: $(SIGNOFF_INPUTS)

@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - Idle with ``TIMER_EN`` at 1, the timer reaches ``PERIOD`` at the edge W that registers a write of ``TIMER_EN`` 0 and ``ABORT`` 1. The request is set at W and cleared by the cancel at W+1, but the launch is taken from W's request, so ``start`` rises and the idle sweep runs a whole reallocation from W+2. A held start freed by a completion at W or W-1 escapes the same way.
      - high
      - The cancel also blocks the launch, the sweep does not take ``start`` while ``ABORT`` is high, and the timer restarts from 0. When the write completes, ``BUSY`` and ``START_HELD`` read 0 and no reallocation follows.
-     - release 1.3's bench cases (the stop write one and two cycles after a timer expiry and after a completion that frees a held start, ``TIMER_EN`` left at 1, ``START`` with ``ABORT``), not yet written
+     - none, since no release carries the stop write. A bench for it needs the write one and two cycles after a timer expiry and after a completion that frees a held start, ``TIMER_EN`` left at 1, and ``START`` with ``ABORT``
    * - T2
      - The scan shift check counted every ``SDFH`` and wanted the chains' total. With one unstitched spare flop in each cluster the narrow database read more flops than the chain list, so the check, and the planted ``scan_chain_cut`` fault's reason, failed.
      - high

@@ -21,8 +21,16 @@ Files
      - the make targets below, included by the ``Makefile``
    * - ``abort_interrupt.tcl``
      - the layout change on the narrow outline's final database (``make OUTLINE=eco``)
+   * - ``reset_rtl.patch``
+     - release 1.3: ``rtl/hosta_tra.v`` masks ``upd_ready`` and ``alw_valid`` with the core's synchronised reset, and ``apb_pready`` and ``irq`` with the APB side's, which ``rtl/tra_apb_bridge.v`` now brings out as ``apb_reset``
+   * - ``reset_tb.patch``
+     - release 1.3: the bench's reset-output run and its place in ``design.json``
+   * - ``reset_outputs.tcl``
+     - release 1.3's layout change, four spare NOR2 gates wired into release 1.1's final database (``make OUTLINE=reset_eco``)
+   * - ``cell_marks.tcl``
+     - boxes of the ECO cells, or of the cells in a list, for the layout pictures
 
-Both patches apply with ``patch -p1`` from the repository root, and make applies them with no fuzz.
+Each patch applies with ``patch -p1`` from the repository root on top of the ones before it, and make applies them with no fuzz. Release 1.1's sources take ``rtl.patch`` and ``tb.patch``, and release 1.3's take all four.
 
 Make targets
 ------------
@@ -42,6 +50,8 @@ Each target is redone when the content of its inputs changes, and its logs are i
      - ``signoff run`` of ``design``, ``bench``, ``coverage`` and ``mutants`` on the patched sources (``build/signoff/eco-function``), ``tb/inside.sh``, the unit benches and the model's tests, all in the copy
    * - ``make ci-eco``
      - what CI runs for the ECO: the same sign-off checks (``build/signoff/ci-eco``), the unit benches and the model's tests
+   * - ``make reset-eco-src``, ``reset-eco-synth``, ``reset-eco-bench``, ``ci-reset-eco``
+     - the same for release 1.3's sources, in ``build/reset_eco`` (``build/signoff/reset_eco-function``, ``build/signoff/ci-reset_eco``)
 
 The bench allows twelve runs and the design file already has twelve, so ``abort_interrupt`` runs behind ``abort`` in the run ``+test=abort,abort_interrupt``. It starts with a core reset and does not depend on what ran before it.
 

@@ -5,8 +5,18 @@ set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 set marks [open $::env(MARK_FILE) w]
 set count 0
+
+# MARK_LIST names the cells one a line, else the ECO's own are marked
+set listed {}
+if {[info exists ::env(MARK_LIST)]} {
+  set file [open $::env(MARK_LIST)]
+  set listed [split [string trim [read $file]] \n]
+  close $file
+}
 foreach inst [$block getInsts] {
-  if {[string match eco_* [$inst getName]] || [string match {u_apb_regs.int_*\\\[6\\\]*} [$inst getName]]} {
+  set name [$inst getName]
+  if {$listed ne {} ? [lsearch -exact $listed $name] >= 0 :
+      [string match eco_* $name] || [string match {u_apb_regs.int_*\\\[6\\\]*} $name]} {
     set box [$inst getBBox]
     puts $marks [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] \
       [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
@@ -14,4 +24,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $marks
+if {$listed ne {} && $count != [llength $listed]} {
+  error "cell_marks: $count of the [llength $listed] cells in $::env(MARK_LIST) found"
+}
 puts "cell_marks: $count cells"

@@ -1,0 +1,268 @@
+# Reset masks of upd_ready, alw_valid, apb_pready and irq, in spare gates
+# of the tapeout database: a change to the metal layers alone
+
+source flow/open.tcl
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+source flow/modes.tcl
+set_thread_count $::env(THREADS)
+source flow/slack.tcl
+read_spef $::env(ECO_SPEF)
+set block [ord::get_db_block]
+set eco_out $::env(OUT)
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+proc eco_error {message} {
+  error "eco: $message"
+}
+
+proc driver_of {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1} {
+    eco_error "net [$net getName] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+proc master_of {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Cells and places before the change, fill included
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# The true and inverted nets of each synchronised reset. From the reset
+# flop's QN the tree is followed through buffers and inverters only.
+proc reset_nets {block flop_name} {
+  set flop [$block findInst $flop_name]
+  if {$flop eq "NULL"} {
+    eco_error "no reset flop $flop_name"
+  }
+  set start [[$flop findITerm QN] getNet]
+  set nets [dict create [$start getName] 0]
+  set queue [list $start 0]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net inverted]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [master_of $iterm]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set flip 0
+      } elseif {[regexp {^INV} $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      set out [[$iterm getInst] findITerm Y]
+      set next [$out getNet]
+      if {$next eq "NULL" || [dict exists $nets [$next getName]]} {
+        continue
+      }
+      set polarity [expr {$inverted ^ $flip}]
+      dict set nets [$next getName] $polarity
+      lappend queue $next $polarity
+    }
+  }
+
+  # QN is the inverted reset, so polarity 1 is the reset itself
+  set true_nets {}
+  dict for {name polarity} $nets {
+    if {$polarity == 1} {
+      lappend true_nets [$block findNet $name]
+    }
+  }
+  return $true_nets
+}
+
+# Output ports, their registers and the reset of each domain
+#   port        register                   reset flop
+set outputs {
+  upd_ready   {upd_ready$_SDFF_PP0_}     {core_reset$_DFF_P_}
+  alw_valid   {alw_valid$_SDFFCE_PP0P_}  {core_reset$_DFF_P_}
+  apb_pready  {apb_pready$_SDFF_PP0_}    {u_apb_bridge.preset$_DFF_P_}
+  irq         {irq$_SDFF_PP0_}           {u_apb_bridge.preset$_DFF_P_}
+}
+foreach flop {{core_reset$_DFF_P_} {u_apb_bridge.preset$_DFF_P_}} {
+  set resets($flop) [reset_nets $block $flop]
+  puts "eco: $flop drives [llength $resets($flop)] nets of the reset's own polarity"
+}
+
+# Each port's buffer input is the register's output, reached from QN
+# through one inverter and buffers. The inverted net ahead of it is the
+# one that the mask reads.
+proc register_nets {block port flop_name} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set buffer_pin [driver_of $port_net]
+  if {![regexp {^BUF} [master_of $buffer_pin]]} {
+    eco_error "$port is driven by [master_of $buffer_pin], not a buffer"
+  }
+  set buffer [$buffer_pin getInst]
+  set input [$buffer findITerm A]
+  set value [$input getNet]
+  set inverted 0
+  set net $value
+  set trail {}
+  while 1 {
+    set driver [driver_of $net]
+    set inst [$driver getInst]
+    lappend trail "[$inst getName]/[[$driver getMTerm] getName]"
+    if {[$inst getName] eq $flop_name} {
+      if {[[$driver getMTerm] getName] ne "QN" || $inverted != 1} {
+        eco_error "$port reaches $flop_name through [join $trail { < }] with the wrong sense"
+      }
+      break
+    }
+    set master [master_of $driver]
+    if {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+      if {$inverted} {
+        set value_n [[$inst findITerm A] getNet]
+      }
+    } else {
+      eco_error "$port reaches [$inst getName] ($master) on its way to $flop_name"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  puts "eco: $port: [join $trail { < }]"
+  return [list $buffer $input $value $value_n]
+}
+
+# Free NOR2 spares, nearest first for each port
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_nor2_\d$} [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+if {[llength $spares] != 96} {
+  eco_error "[llength $spares] NOR2 spares, not 96"
+}
+set spares [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares]
+
+report_scene_slack
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/route_layers.tcl
+global_route -start_incremental
+
+# Each mask is a spare NOR2 of the inverted register and the reset. Its
+# inputs leave the cluster's tie, and the port buffer takes its output.
+set touched {}
+set used {}
+foreach {port flop reset_flop} $outputs {
+  lassign [register_nets $block $port $flop] buffer input value value_n
+  set place [centre $buffer]
+
+  set best {}
+  foreach spare $spares {
+    if {[lsearch -exact $used [$spare getName]] >= 0} {
+      continue
+    }
+    set gap [distance $place [centre $spare]]
+    if {$best eq {} || $gap < [lindex $best 1]} {
+      set best [list $spare $gap]
+    }
+  }
+  set spare [lindex $best 0]
+  lappend used [$spare getName]
+
+  set spare_place [centre $spare]
+  set best {}
+  foreach net $resets($reset_flop) {
+    foreach iterm [$net getITerms] {
+      set gap [distance $spare_place [centre [$iterm getInst]]]
+      if {$best eq {} || $gap < [lindex $best 1]} {
+        set best [list $net $gap]
+      }
+    }
+  }
+  set reset [lindex $best 0]
+
+  $spare setDoNotTouch 0
+  foreach pin {A B Y} {
+    set iterm [$spare findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      if {$pin eq "Y"} {
+        eco_error "[$spare getName]/Y drives [$old getName]"
+      }
+      if {![string match spare_*_high [$old getName]]} {
+        eco_error "[$spare getName]/$pin is on [$old getName], not its tie"
+      }
+      dict set touched [$old getName] $old
+      set held [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $held
+    }
+  }
+  set mask [odb::dbNet_create $block eco_${port}_mask]
+  [$spare findITerm A] connect $value_n
+  [$spare findITerm B] connect $reset
+  [$spare findITerm Y] connect $mask
+  $input disconnect
+  $input connect $mask
+  $spare setDoNotTouch 1
+  foreach net [list $value $value_n $reset $mask] {
+    dict set touched [$net getName] $net
+  }
+  puts [format "eco: %-10s %s (%.1f um from %s) NOR2 of %s and %s (%s) into %s" $port [$spare getName] \
+    [expr {[distance $place $spare_place] / $dbu}] [$buffer getName] [$value_n getName] [$reset getName] \
+    [[[driver_of $reset] getInst] getName] [$mask getName]]
+}
+
+# Every cell keeps its master and place
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    eco_error "$name was added"
+  }
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    eco_error "$name was changed"
+  }
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+  eco_error "cells were removed"
+}
+
+# Only the nets whose pins changed are routed again
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $used] spares used: [join $used { }]"
+puts "eco: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
+global_route -end_incremental
+detailed_route -output_drc $eco_out/6_1_eco_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 8 -verbose 1
+global_connect
+write_db $eco_out/6_1_eco.odb
+
+set file [open $eco_out/spares_used.txt w]
+puts $file [join $used \n]
+close $file
+
+# Scan chains are unchanged
+file copy -force $::env(ECO_CHAINS_IN) $eco_out/scan_chains.txt

@@ -85,11 +85,12 @@ else:
                 shapes.erase(shape)
 
     # The SRAM cells are empty in the GDS, so their outlines come from the
-    # LEF sizes. The LEF paths count from the folder of the GDS.
+    # LEF sizes. The LEF paths count from the real folder of the GDS, past
+    # any link in build/.
     sizes = {}
     for lef in options.lefdef_config.lef_files:
         macro = None
-        with open(os.path.normpath(os.path.join(os.path.dirname(layout_file), lef))) as text:
+        with open(os.path.normpath(os.path.join(os.path.realpath(os.path.dirname(layout_file)), lef))) as text:
             for line in text:
                 words = line.split()
                 if words[:1] in (["MACRO"], ["SITE"]) and len(words) == 2:

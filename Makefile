@@ -328,9 +328,12 @@ else ifeq ($(OUTLINE),reset_eco)
 pictures: $(BUILD)/6_final.gds
 	env MARK_DB=$(BUILD)/6_final.odb MARK_LIST=$(BUILD)/spares_used.txt MARK_FILE=$(BUILD)/spare_marks.txt \
 	  openroad -exit -no_init eco/cell_marks.tcl > $(BUILD)/logs/pictures.log 2>&1
-	env PICTURE_MARKS=$(BUILD)/spare_marks.txt \
-	  $(PYTHON_EXE) flow/picture.py metal $(BUILD)/6_final.gds runs/reset_eco_routed.png \
-	  $(BUILD)/klayout.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp
+	for place in "upd_ready 2 46 18 62" "alw_valid 152 42 168 58" "apb 112 106 128 122"; do \
+	  set -- $$place; \
+	  env PICTURE_WINDOW="$$2 $$3 $$4 $$5" PICTURE_MARKS=$(BUILD)/spare_marks.txt \
+	    $(PYTHON_EXE) flow/picture.py metal $(BUILD)/6_final.gds runs/reset_eco_$$1.png \
+	    $(BUILD)/klayout.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp || exit 1; \
+	done
 else
 pictures: $(BUILD)/4_cts.odb $(BUILD)/6_final.gds
 	env PICTURE_DB=$(BUILD)/4_cts.odb PICTURE_BOXES=$(BUILD)/4_cts.boxes \

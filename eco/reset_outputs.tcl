@@ -107,8 +107,7 @@ foreach flop {{core_reset$_DFF_P_} {u_apb_bridge.preset$_DFF_P_}} {
 }
 
 # Each port's buffer input is the register's output, reached from QN
-# through one inverter and buffers. The inverted net ahead of it is the
-# one that the mask reads.
+# through one inverter and buffers, which the walk proves
 proc register_nets {block port flop_name} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
@@ -136,57 +135,87 @@ proc register_nets {block port flop_name} {
     if {[regexp {^(BUF|HB)} $master]} {
     } elseif {[regexp {^INV} $master]} {
       set inverted [expr {!$inverted}]
-      if {$inverted} {
-        set value_n [[$inst findITerm A] getNet]
-      }
     } else {
       eco_error "$port reaches [$inst getName] ($master) on its way to $flop_name"
     }
     set net [[$inst findITerm A] getNet]
   }
   puts "eco: $port: [join $trail { < }]"
-  return [list $buffer $input $value $value_n]
+  return [list $buffer $input $value]
 }
 
-# Free NOR2 spares, nearest first for each port
-set spares {}
+# Spare clusters with their inverters and NOR2 gates
+set clusters {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_\d+_nor2_\d$} [$inst getName]]} {
-    lappend spares $inst
+  if {[regexp {^(spare_\d+)_(inv|nor2)_\d$} [$inst getName] -> cluster kind]} {
+    dict lappend clusters $cluster $inst
   }
 }
-if {[llength $spares] != 96} {
-  eco_error "[llength $spares] NOR2 spares, not 96"
+if {[dict size $clusters] != 48} {
+  eco_error "[dict size $clusters] spare clusters, not 48"
 }
-set spares [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares]
 
 report_scene_slack
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/route_layers.tcl
 global_route -start_incremental
 
-# Each mask is a spare NOR2 of the inverted register and the reset. Its
-# inputs leave the cluster's tie, and the port buffer takes its output.
+# A spare cell's inputs leave the cluster's tie
+proc free_inputs {spare touched_name} {
+  upvar $touched_name touched
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    set old [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $old eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      eco_error "[$spare getName]/[[$iterm getMTerm] getName] drives [$old getName]"
+    }
+    if {![string match spare_*_high [$old getName]]} {
+      eco_error "[$spare getName]/[[$iterm getMTerm] getName] is on [$old getName], not its tie"
+    }
+    dict set touched [$old getName] $old
+    $iterm disconnect
+  }
+}
+
+# Each mask is a spare inverter of the value that the port buffer took,
+# and a spare NOR2 of that and the reset, both from the nearest cluster
+# with one of each free. The register's own output keeps its loads.
 set touched {}
 set used {}
 foreach {port flop reset_flop} $outputs {
-  lassign [register_nets $block $port $flop] buffer input value value_n
+  lassign [register_nets $block $port $flop] buffer input value
   set place [centre $buffer]
 
   set best {}
-  foreach spare $spares {
-    if {[lsearch -exact $used [$spare getName]] >= 0} {
+  dict for {cluster cells} $clusters {
+    set inverter {}
+    set nor {}
+    foreach cell [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+      if {[lsearch -exact $used [$cell getName]] >= 0} {
+        continue
+      }
+      if {[string match *_inv_* [$cell getName]] && $inverter eq {}} {
+        set inverter $cell
+      }
+      if {[string match *_nor2_* [$cell getName]] && $nor eq {}} {
+        set nor $cell
+      }
+    }
+    if {$inverter eq {} || $nor eq {}} {
       continue
     }
-    set gap [distance $place [centre $spare]]
-    if {$best eq {} || $gap < [lindex $best 1]} {
-      set best [list $spare $gap]
+    set gap [distance $place [centre $nor]]
+    if {$best eq {} || $gap < [lindex $best 2]} {
+      set best [list $inverter $nor $gap]
     }
   }
-  set spare [lindex $best 0]
-  lappend used [$spare getName]
+  lassign $best inverter nor
+  lappend used [$inverter getName] [$nor getName]
 
-  set spare_place [centre $spare]
+  set spare_place [centre $nor]
   set best {}
   foreach net $resets($reset_flop) {
     foreach iterm [$net getITerms] {
@@ -198,37 +227,25 @@ foreach {port flop reset_flop} $outputs {
   }
   set reset [lindex $best 0]
 
-  $spare setDoNotTouch 0
-  foreach pin {A B Y} {
-    set iterm [$spare findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-      if {$pin eq "Y"} {
-        eco_error "[$spare getName]/Y drives [$old getName]"
-      }
-      if {![string match spare_*_high [$old getName]]} {
-        eco_error "[$spare getName]/$pin is on [$old getName], not its tie"
-      }
-      dict set touched [$old getName] $old
-      set held [$old isDoNotTouch]
-      $old setDoNotTouch 0
-      $iterm disconnect
-      $old setDoNotTouch $held
-    }
-  }
+  free_inputs $inverter touched
+  free_inputs $nor touched
+  set inverted [odb::dbNet_create $block eco_${port}_n]
   set mask [odb::dbNet_create $block eco_${port}_mask]
-  [$spare findITerm A] connect $value_n
-  [$spare findITerm B] connect $reset
-  [$spare findITerm Y] connect $mask
+  [$inverter findITerm A] connect $value
+  [$inverter findITerm Y] connect $inverted
+  [$nor findITerm A] connect $inverted
+  [$nor findITerm B] connect $reset
+  [$nor findITerm Y] connect $mask
   $input disconnect
   $input connect $mask
-  $spare setDoNotTouch 1
-  foreach net [list $value $value_n $reset $mask] {
+  $inverter setDoNotTouch 1
+  $nor setDoNotTouch 1
+  foreach net [list $value $inverted $reset $mask] {
     dict set touched [$net getName] $net
   }
-  puts [format "eco: %-10s %s (%.1f um from %s) NOR2 of %s and %s (%s) into %s" $port [$spare getName] \
-    [expr {[distance $place $spare_place] / $dbu}] [$buffer getName] [$value_n getName] [$reset getName] \
-    [[[driver_of $reset] getInst] getName] [$mask getName]]
+  puts [format "eco: %-10s %s and %s (%.1f um from %s), NOR2 of NOT %s and %s (%s) into %s" $port \
+    [$inverter getName] [$nor getName] [expr {[distance $place $spare_place] / $dbu}] [$buffer getName] \
+    [$value getName] [$reset getName] [[[driver_of $reset] getInst] getName] [$mask getName]]
 }
 
 # Every cell keeps its master and place

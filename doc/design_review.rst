@@ -101,6 +101,6 @@ The plan was reviewed against the requirements before any design work, by workin
      - "The smallest drive that the library offers" picks xp33 and xp5 cells for 10 of 15 cells of a cluster, which the flow's ``dont_use`` list bars and no route of this block has reached.
      - low
      - The smallest drive that the flow allows, x1 (x2 for AND2, OR2 and OA21).
-     - ``make check-spares`` (count by type), and release 1.3's route report when it exists
+     - ``make check-spares`` (count by type), and release 1.3's route, which wired four ``INVx1`` and four ``NOR2x1`` spares and ended with no marker (``runs/release_1_3.rst``)
 
 The plan's cycle budget adds up to 2,172 cycles, not 2,160, and the flow-table rows take 46% of the die width, not a third.

@@ -17,6 +17,11 @@ Release 1.2
 
 Release 1.2 puts spare cells into the narrow outline, the database that goes to tapeout, so that a later fix can be made in metal alone, and applies release 1.1's ECO on top of it. The base outline is release 1.0.1's. Nothing changes at the ports, in the port budgets, clocks, resets or scan chains. The narrow netlist and the ECO's hold 48 spare clusters of 19 cells each (``spare_*``, specification "Spare cells"). Their inputs are on their own tie cells, their outputs are open, and the spare flops are on no chain and no clock net, so a netlist simulation or a scan pattern of the chip sees no difference. The spare flops' outputs are unknown in simulation, since nothing clocks them. ``views/narrow/`` and ``views/eco/`` are rebuilt from the new final databases. The clock tree was built again with the spares in, so the narrow outline's clock figures moved: ``clk`` reaches its sinks between 253.4 and 296.5 ps at the slow corner and between 154.0 and 181.3 ps at the fast corner, and ``pclk`` between 285.9 and 298.2 ps and between 162.3 and 170.8 ps (``make check-clock-tree`` in the release 1.2 build). The figures further down this page are release 1.0.1's.
 
+Release 1.3
+-----------
+
+Release 1.3 masks ``upd_ready``, ``alw_valid``, ``apb_pready`` and ``irq`` with their domain's synchronised reset, so that nothing is handed over at the second clock edge after a reset falls (``doc/interface.rst``, "Reset and initialisation"). It is made in spare cells of release 1.2's ECO'd narrow outline and in metal alone: every cell keeps its master and place, the pins, ports, outline, clock tree and scan chains are unchanged, and the base outline is not changed. Eight spare cells are now in use, an inverter and a NOR2 for each output (``eco/README.rst``), so a netlist of release 1.3 shows them connected. The four outputs each pass one more inverter and a NOR2 before their port buffer, and the clock-to-output arcs of the views grow: at SS ``upd_ready`` is 777.9 ps and ``alw_valid`` 613.6 ps, against at most 534.5 ps for any output of release 1.2. The port budgets are unchanged and still met. ``views/reset_eco/`` holds its LEF abstract and Liberty models, and a chip that takes release 1.3 uses those.
+
 Outlines
 --------
 
@@ -501,7 +506,7 @@ Views
 
 The timing models are made from ``hosta_tra.func.model.sdc``, which is the functional SDC without ``set_driving_cell`` on ``clk`` and ``pclk``. With a driving cell on the clock ports, ``write_timing_model`` would fold that driver's delay into each arc. The ``func`` mode holds ``scan_en`` and ``scan_in`` at 0, and the models therefore carry no scan timing. Scan timing in the chip comes from the netlist, the SPEF and the ``shift`` SDC.
 
-``make views`` builds the set from the final database of the base, and ``make OUTLINE=narrow views`` from that of the narrow outline. It then reads each view back in a fresh session and fails on any difference. The LEF is compared with the final database (size, each pin shape and direction, obstructions on M1 to M7 and none on M8 or M9). Each SDC is read in a bare OpenSTA session with the netlist and the SS SPEF, and must give the flow's setup and hold slack within 0.15 ps without a warning. Each model must have clock-to-output arcs, and each of these must be faster at TT and FF than at SS. The LEF abstract and the three Liberty models of each outline are committed under ``views/base/`` and ``views/narrow/``, and those of the ECO'd narrow outline of release 1.1 under ``views/eco/``. The other views are rebuilt from the final database.
+``make views`` builds the set from the final database of the base, and ``make OUTLINE=narrow views`` from that of the narrow outline. It then reads each view back in a fresh session and fails on any difference. The LEF is compared with the final database (size, each pin shape and direction, obstructions on M1 to M7 and none on M8 or M9). Each SDC is read in a bare OpenSTA session with the netlist and the SS SPEF, and must give the flow's setup and hold slack within 0.15 ps without a warning. Each model must have clock-to-output arcs, and each of these must be faster at TT and FF than at SS. The LEF abstract and the three Liberty models of each outline are committed under ``views/base/`` and ``views/narrow/``, those of the ECO'd narrow outline of release 1.1 under ``views/eco/``, and those of release 1.3 under ``views/reset_eco/``. The other views are rebuilt from the final database.
 
 Estimates and open figures
 --------------------------

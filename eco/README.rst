@@ -70,3 +70,10 @@ On the narrow outline with spares
 ---------------------------------
 
 From release 1.2 the narrow outline carries spare cells, and ``abort_interrupt.tcl`` runs on that database. It needed one change. Before its hold repair it sets ``dont_touch`` on every old cell and net and clears it afterwards, which would have cleared it on the spare gates too. It now leaves out cells and nets that are ``dont_touch`` already, so the spares keep it. The ECO's eighteen cells still go into free sites beside the register block, and none of them is a spare, because the change is made before tapeout.
+
+Release 1.3: reset masks in spare gates
+---------------------------------------
+
+``upd_ready``, ``alw_valid``, ``apb_pready`` and ``irq`` are each a register behind a port buffer. The synchronised reset is itself a register set at the first edge after the pin falls, so it clears these registers only at the second edge, and at that edge they still show their old value. ``reset_rtl.patch`` masks each port with its domain's synchronised reset in ``rtl/hosta_tra.v``. The registers keep feeding the logic inside, which the same reset clears, so only the ports change.
+
+The tapeout database already holds release 1.1's ECO, so ``reset_outputs.tcl`` makes the change in spare gates and metal alone. For each port it walks back from the port buffer through one inverter to the register's ``QN`` and stops unless it arrives there with the right sense. A NOR2 of that ``QN`` net and the reset gives the masked value. The script takes the free spare NOR2 nearest the port buffer and the net of the reset's tree nearest that spare, found through the buffers and inverters below the reset flop with their polarity. It cuts the spare's inputs from the cluster's tie, joins them to the two nets, and moves the port buffer's input onto the spare's output. The spare stays ``dont_touch``. The script stops if any cell has been added, removed, moved or resized, fill included. Only the nets whose pins changed lose their wires, and the router fills them in again around the rest. The spares used are written to ``build/reset_eco/spares_used.txt``, which ``make check-spares`` reads so that it holds every other spare to its tie.

@@ -124,6 +124,11 @@ b32e431    signoff     +12.6       0        +0.3        --        12       4,145
 54fccc4    signoff     +19.8       0        +13.3       --        0        base, PASS (24)
 54fccc4    signoff     +20.4       0        +12.5       --        0        narrow, OPEN (24)
 54fccc4    signoff     +20.5       0        +12.4       --        0        ECO, PASS (24)
+e25b37a    signoff     +19.8       0        +13.3       --        0        base, PASS (25)
+e25b37a    signoff     +20.4       0        +12.5       --        0        narrow, OPEN (25)
+e25b37a    signoff     +20.5       0        +12.4       --        0        ECO, PASS (25)
+10839f1    6_1_eco     --          --       --          --        0        reset ECO, 3 passes (26)
+0e3edfa    signoff     +20.5       0        +12.3       --        0        reset ECO, PASS (26)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -203,3 +208,12 @@ own check passed on all three.
 54fccc4 with the new views and records, 41 min 47 s, status 0: no stage
 ran again. The narrow outline is open only on ``frozen``, which counts
 the 48 spare flops as added logic (a ``tool:`` row).
+(25) ``make signoff`` on a clean clone of commit e25b37a (release 1.3's
+build, ``release_1_3.rst``), 4 h 04 min, status 0: the base, the narrow
+outline and release 1.1's ECO with release 1.2's databases exactly, with
+the new size bound of 33,000 cells. The narrow outline stays open on
+its ``tool:`` row.
+(26) Release 1.3's reset ECO on the ECO's final database of row (25),
+``make OUTLINE=reset_eco`` in that clone at 10839f1 (the second layout;
+the first, at f6c58b7, failed ``electrical`` and was replaced), then
+``signoff run -D outline=reset_eco --record`` at 0e3edfa.

@@ -53,3 +53,21 @@ hosta_tra-narrow,setup_slack_ns,0.020428
 hosta_tra-narrow,synth_cells,21812
 hosta_tra-narrow,timed_endpoints,21485
 hosta_tra-narrow,wire_length_um,238951
+hosta_tra-reset_eco,bench_cycles_per_100_updates,200
+hosta_tra-reset_eco,bench_idle_end_ns,41461.4
+hosta_tra-reset_eco,bench_idle_start_ns,39239.4
+hosta_tra-reset_eco,bench_pass1_one_bank_cycles_per_100_updates,263.2
+hosta_tra-reset_eco,bench_realloc_cycles,2144
+hosta_tra-reset_eco,cell_area_um2,4232.71
+hosta_tra-reset_eco,core_area_um2,19575.9
+hosta_tra-reset_eco,die_area_um2,20817.9
+hosta_tra-reset_eco,excepted_endpoints,186
+hosta_tra-reset_eco,exceptions,7
+hosta_tra-reset_eco,hold_slack_ns,0.012349
+hosta_tra-reset_eco,max_delays_ns,1.111
+hosta_tra-reset_eco,period_ns,1.111
+hosta_tra-reset_eco,power_mw,35.6384
+hosta_tra-reset_eco,setup_slack_ns,0.020476
+hosta_tra-reset_eco,synth_cells,21729
+hosta_tra-reset_eco,timed_endpoints,21495
+hosta_tra-reset_eco,wire_length_um,239351

@@ -408,7 +408,7 @@ Release 1.1 adds the two flops of ``INT_STATUS`` and ``INT_ENABLE`` bit 6 to cha
 
 ``scan_en`` selects shift. It is also the test enable of all clock gates, and the gated domains are clocked while it is high. Each ``scan_out`` is the last flop of its chain ANDed with ``scan_en``, which keeps it low whenever ``scan_en`` is low. In functional use ``scan_en`` and ``scan_in`` must be held low, and the functional SDC holds them at 0.
 
-The ``shift`` mode (``constraints/hosta_tra.shift.sdc``) runs both clocks at 10 ns and times ``scan_en`` as an input, so both shift and capture paths are timed. On the base's final layout it met setup by 6,111 ps at SS and hold by 17.1, 15.8 and 9.2 ps at SS, TT and FF (``runs/base_closure.rst``).
+The ``shift`` mode (``constraints/hosta_tra.shift.sdc``) runs both clocks at 10 ns and times ``scan_en`` as an input, so both shift and capture paths are timed. Its setup and hold slacks on each final layout, as sign-off reports them now, are in the rows "Setup, ``shift``" and "Hold, ``shift``" of the README's targets table.
 
 Supplies
 --------

@@ -26,7 +26,7 @@ Files
    * - ``reset_tb.patch``
      - release 1.3: the bench's reset-output run and its place in ``design.json``
    * - ``reset_outputs.tcl``
-     - release 1.3's layout change, four spare NOR2 gates wired into release 1.1's final database (``make OUTLINE=reset_eco``)
+     - release 1.3's layout change, four spare inverters and four spare NOR2 gates wired into release 1.1's final database (``make OUTLINE=reset_eco``)
    * - ``cell_marks.tcl``
      - boxes of the ECO cells, or of the cells in a list, for the layout pictures
 
@@ -76,4 +76,4 @@ Release 1.3: reset masks in spare gates
 
 ``upd_ready``, ``alw_valid``, ``apb_pready`` and ``irq`` are each a register behind a port buffer. The synchronised reset is itself a register set at the first edge after the pin falls, so it clears these registers only at the second edge, and at that edge they still show their old value. ``reset_rtl.patch`` masks each port with its domain's synchronised reset in ``rtl/hosta_tra.v``. The registers keep feeding the logic inside, which the same reset clears, so only the ports change.
 
-The tapeout database already holds release 1.1's ECO, so ``reset_outputs.tcl`` makes the change in spare gates and metal alone. For each port it walks back from the port buffer through one inverter to the register's ``QN`` and stops unless it arrives there with the right sense. A NOR2 of that ``QN`` net and the reset gives the masked value. The script takes the free spare NOR2 nearest the port buffer and the net of the reset's tree nearest that spare, found through the buffers and inverters below the reset flop with their polarity. It cuts the spare's inputs from the cluster's tie, joins them to the two nets, and moves the port buffer's input onto the spare's output. The spare stays ``dont_touch``. The script stops if any cell has been added, removed, moved or resized, fill included. Only the nets whose pins changed lose their wires, and the router fills them in again around the rest. The spares used are written to ``build/reset_eco/spares_used.txt``, which ``make check-spares`` reads so that it holds every other spare to its tie.
+The tapeout database already holds release 1.1's ECO, so ``reset_outputs.tcl`` makes the change in spare gates and metal alone. For each port it walks back from the port buffer through one inverter to the register's ``QN`` and stops unless it arrives there with the right sense. Each mask is two spare gates of one cluster: an inverter of the net that the port buffer took, and a NOR2 of the inverter's output and the reset, so that the NOR2 gives the register's value while the reset is low and 0 while it is high. The script takes the cluster nearest the port buffer that still has a spare inverter and a spare NOR2 free, and the net of the reset's tree nearest that NOR2, found through the buffers and inverters below the reset flop with their polarity. It cuts both spares' inputs from the cluster's tie, joins them to these nets, and moves the port buffer's input onto the NOR2's output. The register's output keeps its other loads, and the spares stay ``dont_touch``. The script stops if any cell has been added, removed, moved or resized, fill included. Only the nets whose pins changed lose their wires, and the router fills them in again around the rest. The spares used are written to ``build/reset_eco/spares_used.txt``, which ``make check-spares`` reads so that it holds every other spare to its tie.

@@ -15,8 +15,9 @@ placed = "build/reset_eco/6_final.odb"
 chains = "build/reset_eco/scan_chains.txt"
 rtl = "build/reset_eco/src/rtl"
 
-# A change to the metal layers alone: four spare NOR2 gates are wired in,
-# and every cell, fill included, keeps its master and place
+# A change to the metal layers alone: four spare inverters and four spare
+# NOR2 gates are wired in, and every cell, fill included, keeps its master
+# and place
 [frozen]
 start = "build/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]

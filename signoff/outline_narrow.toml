@@ -15,10 +15,16 @@ rtl = "rtl"
 # registers, the chains and the ports stay those of the base's global
 # placement. Pin shapes are not held here, because the east pins move
 # with the edge. make check-pins holds the others to the base's shapes.
+# The spare clusters are added after global placement (flow/spares.tcl).
+# The logic check counts their 48 flops as added registers and none of
+# their gates, so the flops are listed under except. make check-spares
+# holds each one to its cluster: every input on the cluster's TIELO, the
+# output open, on no chain and no clock net.
 [frozen]
 start = "build/flow/3_1_global.odb"
 keep = ["logic", "ports", "pin_order"]
-reason = "the narrow outline keeps the frozen RTL and the base's scan-inserted, scan-stitched netlist and pin order, and moves only the east edge with its pins"
+except = ["spare_*_flop"]
+reason = "the narrow outline keeps the frozen RTL and the base's scan-inserted, scan-stitched netlist and pin order, and moves only the east edge with its pins; the 48 spare flops spare_NN_flop, which the specification's spare cells add after global placement with every input tied and the output open, are the only added registers and are listed under except"
 
 # Committed abstract and timing models, from make views-commit
 [[rebuilt]]

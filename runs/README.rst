@@ -129,6 +129,7 @@ e25b37a    signoff     +20.4       0        +12.5       --        0        narro
 e25b37a    signoff     +20.5       0        +12.4       --        0        ECO, PASS (25)
 10839f1    6_1_eco     --          --       --          --        0        reset ECO, 3 passes (26)
 0e3edfa    signoff     +20.5       0        +12.3       --        0        reset ECO, PASS (26)
+ffb238b    signoff     +20.4       0        +12.5       --        0        narrow, PASS (27)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -217,3 +218,7 @@ its ``tool:`` row.
 ``make OUTLINE=reset_eco`` in that clone at 10839f1 (the second layout;
 the first, at f6c58b7, failed ``electrical`` and was replaced), then
 ``signoff run -D outline=reset_eco --record`` at 0e3edfa.
+(27) The narrow database of row (25), judged in that clone at ffb238b,
+where the 48 spare flops are listed under ``frozen.except``: ``signoff
+run -D outline=narrow --record`` gave ``SIGNOFF PASS`` (30 checks) and
+``--release`` gave ``SIGNOFF PASS`` (31 checks) (``release_1_3.rst``).

@@ -161,6 +161,41 @@ level in this build, where release 1.2's records give +6,600 to +6,692;
 the databases are the same, and sign-off 1.6d reports the figure
 differently. Its ``record`` check passed on the three earlier levels.
 
+The narrow outline's frozen check
+---------------------------------
+
+In the build above, and in release 1.2's, the narrow outline was
+``SIGNOFF OPEN`` on one item, ``frozen`` ``logic``, which counted the
+spare clusters' 48 flops as added registers, with the ``tool:`` row
+``hosta_tra-narrow:frozen:logic`` in ``signoff/pending``. ``signoff help
+closing`` gives the answer for an added flop: list it under ``except``.
+Commit ffb238b adds ``except = ["spare_*_flop"]`` to the narrow
+outline's ``[frozen]`` section, with the reason in ``reason`` and in the
+comment above it, and removes ``signoff/pending``, which held only that
+row. The spares are unchanged, and ``make check-spares`` still holds
+each spare flop to its cluster's tie, with its output open and on no
+chain and no clock net.
+
+All runs below are in the clone of this build, pulled to ffb238b, on
+the narrow database of the build (md5 269478cf, release 1.2's):
+
+* ``signoff run -D outline=narrow --only frozen`` before the change
+  (signoff/pending still in place): ``OPEN frozen 2 of 3 items
+  passed``, ``48 changes: spare_00_flop (added) ...``.
+* The same with the ``except`` line: ``PASS frozen 4 of 4 items
+  passed``, ``logic: 0 changes``, ``listed: 0 frozen.except names that
+  match no change``, and the note ``frozen.except allows 48 changes``.
+* ``signoff run -D outline=narrow --record`` (-j 8, 31 min): ``SIGNOFF
+  PASS hosta_tra-narrow: 30 passed; not applicable: lock, antenna,
+  levels, record``. The figures it wrote equal the row already in
+  ``runs/signoff.csv``, which is unchanged.
+* ``signoff run -D outline=narrow --release`` (-j 4, 42 min):
+  ``SIGNOFF PASS hosta_tra-narrow: 31 passed; not applicable: lock,
+  antenna, levels``, ``record`` passing on 20 of 20 items.
+
+Its figures are those of the README's narrow column: setup ``func``
++20.4 ps at SS, hold ``func`` +12.5 ps at FF, 35.6 mW.
+
 What went unchecked
 -------------------
 
@@ -168,8 +203,6 @@ What went unchecked
   clean checkout. The three earlier levels came from the clean clone's
   ``make signoff`` at e25b37a, and the reset ECO from make targets and a
   ``signoff run`` in the same clone at later commits.
-* The narrow outline stays ``SIGNOFF OPEN`` on its ``tool:`` row: sign-off
-  1.6d's ``frozen`` still counts the 48 spare flops as added logic.
 * At the first edge after a reset falls, a register behind one of the
   four outputs can change while the synchronised reset rises, so the
   output can pulse for a moment. A receiver on the same clock does not

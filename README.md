@@ -6,7 +6,9 @@ Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps th
 
 **Release 1.3.** The reset masks of `upd_ready`, `alw_valid`, `apb_pready` and `irq` are made in eight spare cells of release 1.1's ECO'd narrow database, in metal alone, and `signoff run -D outline=reset_eco --record` on that layout gives `SIGNOFF PASS` (30 checks), with `frozen` holding ports, pins, pin order, outline, clock tree, placement and base layers and no cell added, removed, moved or resized. Every own check passes and no pin moved. It was built and judged in a clean clone of e25b37a, whose `make signoff` rebuilt the base, the narrow outline and release 1.1's ECO with release 1.2's databases exactly (base and ECO `SIGNOFF PASS`, narrow `SIGNOFF OPEN` on the same `tool:` row), then pulled to the release 1.3 commits. `make signoff` has not yet run end to end with the new level in it (`runs/release_1_3.rst`).
 
-**Release 1.2.** `make signoff` on a clean clone of commit 5b6c866 builds the base, the narrow outline with 48 spare clusters, and release 1.1's ECO on it, with every own check and both pin checks passing. Run again in that clone at commit 54fccc4, which adds the new views and records and changes no stage, it gives `SIGNOFF PASS` for `hosta_tra-base` (30 checks) and `hosta_tra-eco` (31 checks) and `SIGNOFF OPEN` for `hosta_tra-narrow`. The one open item is sign-off's `frozen` check, which counts the 48 spare flops as added logic although `signoff help closing` says that spares need no entry. It stands as a `tool:` row in `signoff/pending`, with `make check-spares` in its place, so the narrow outline is not signed off (`runs/release_1_2.rst`).
+**Narrow outline signed off.** Sign-off's `frozen` check counts the narrow outline's 48 spare flops as added registers. `signoff/outline_narrow.toml` lists them under `frozen.except` with its reason, as `signoff help closing` gives for an added flop, and `make check-spares` holds each of them to its cluster. On release 1.2's narrow database (md5 269478cf), in the release 1.3 clone pulled to ffb238b, `signoff run -D outline=narrow --record` gives `SIGNOFF PASS` (30 checks) and `--release` gives `SIGNOFF PASS` (31 checks). The `tool:` row that held the item open is removed, and `signoff/pending` with it (`runs/release_1_3.rst`, "The narrow outline's frozen check").
+
+**Release 1.2.** `make signoff` on a clean clone of commit 5b6c866 builds the base, the narrow outline with 48 spare clusters, and release 1.1's ECO on it, with every own check and both pin checks passing. Run again in that clone at commit 54fccc4, which adds the new views and records and changes no stage, it gives `SIGNOFF PASS` for `hosta_tra-base` (30 checks) and `hosta_tra-eco` (31 checks) and `SIGNOFF OPEN` for `hosta_tra-narrow`. It was open on sign-off's `frozen` check, which counts the 48 spare flops as added logic; they are now listed under `frozen.except` and the narrow outline passes (above; `runs/release_1_2.rst`).
 
 **Release 1.1.** `make signoff` on a clean clone of commit 68297a7 builds both outlines and release 1.1's ECO on the narrow one, and its own sign-off runs give `SIGNOFF PASS` for `hosta_tra-base`, `hosta_tra-narrow` and `hosta_tra-eco`, with every own check passing and no pin moved by the ECO (`runs/release_1_1.rst`). The two outlines' databases are release 1.0.1's, exactly.
 
@@ -14,7 +16,7 @@ Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps th
 
 ## Targets and results
 
-Each figure names the run that gave it. The first three columns come from `make signoff` on a clean clone of commit 5b6c866 with an empty build folder (the release 1.2 build, `runs/release_1_2.rst`): its own `signoff run` on each level and its own checks. `make signoff` on a clean clone of e25b37a (the release 1.3 build, `runs/release_1_3.rst`) gave the same databases and figures for those three, except the `shift` setup slack, which sign-off 1.6d reports as in the table. The last column comes from that clone pulled to 0e3edfa: `make OUTLINE=reset_eco` for the layout, views and own checks, and `signoff run -D outline=reset_eco --record`. The base's databases are release 1.0.1's exactly, so its figures are release 1.0.1's. The function figures of the base and the narrow outline are those of the frozen RTL (commit c330bcc) and bench (commit 558fcbb), and the ECO's those of the patched RTL and bench (`eco/`). Release 1.1's narrow and ECO figures are in `runs/release_1_1.rst`, and `runs/README.rst` holds the table of layout runs.
+Each figure names the run that gave it. The first three columns come from `make signoff` on a clean clone of commit 5b6c866 with an empty build folder (the release 1.2 build, `runs/release_1_2.rst`): its own `signoff run` on each level and its own checks. `make signoff` on a clean clone of e25b37a (the release 1.3 build, `runs/release_1_3.rst`) gave the same databases and figures for those three, except the `shift` setup slack, which sign-off 1.6d reports as in the table. The narrow column's `frozen` and whole-run rows come from `signoff run -D outline=narrow --record` and `--release` in that clone pulled to ffb238b, on the same database. The last column comes from that clone pulled to 0e3edfa: `make OUTLINE=reset_eco` for the layout, views and own checks, and `signoff run -D outline=reset_eco --record`. The base's databases are release 1.0.1's exactly, so its figures are release 1.0.1's. The function figures of the base and the narrow outline are those of the frozen RTL (commit c330bcc) and bench (commit 558fcbb), and the ECO's those of the patched RTL and bench (`eco/`). Release 1.1's narrow and ECO figures are in `runs/release_1_1.rst`, and `runs/README.rst` holds the table of layout runs.
 
 | Target | Limit | Base | Narrow (1.2, with spares) | Narrow with the ECO (1.2) | Reset ECO (1.3) | Run |
 |---|---|---|---|---|---|---|
@@ -25,7 +27,7 @@ Each figure names the run that gave it. The first three columns come from `make 
 | Line and branch coverage | at least 90% | 99.5% and 98.8% | same RTL | 99.5% and 98.8% | 99.5% and 98.8% | `signoff run` (coverage) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same RTL | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | `signoff run` (mutants) |
 | Cell count | planned about 22,000 (see below); sign-off bound 33,000 synthesised | 21,812 synthesised with 12 SRAMs | the base's netlist, frozen | 21,686 synthesised from the patched RTL (the equivalence reference only) | 21,729 synthesised from the twice-patched RTL (the equivalence reference only) | `signoff run` (size, frozen) |
-| Frozen netlist | logic, ports and pin order of the base's scan-stitched netlist | (start; `3_1_global.odb` identical to release 1.0's) | ports and pin order: 0 changes. Logic: the 48 spare flops counted as added, open as a `tool:` row (below) | 18 cells added; none removed, moved or resized; ports, pins, pin order, outline, clock tree and placement kept | no cell added, removed, moved or resized; ports, pins, pin order, outline, clock tree, placement and base layers kept; 18 nets rerouted | `signoff run` (frozen) |
+| Frozen netlist | logic, ports and pin order of the base's scan-stitched netlist | (start; `3_1_global.odb` identical to release 1.0's) | logic, ports and pin order: 0 changes, with the 48 spare flops listed under `frozen.except` | 18 cells added; none removed, moved or resized; ports, pins, pin order, outline, clock tree and placement kept | no cell added, removed, moved or resized; ports, pins, pin order, outline, clock tree, placement and base layers kept; 18 nets rerouted | `signoff run` (frozen) |
 | Spare cells | about 2% of the placed cells; every cell within about 15 um of a cluster, half that over the control logic | none | 48 clusters, 912 cells (3.2%); worst 12.0 um over the logic, 6.1 um over the control logic; pass | the same 48, untouched; pass | 8 used (4 INVx1, 4 NOR2x1 in clusters 06, 29 and 47), the rest untouched; worst 12.0 um and 6.1 um; pass | `make check-spares` |
 | Starting utilisation | 51% base, 56% narrow | 50.84% | 56.25% (56.75% with the spares) | 56.25% (the narrow floorplan) | 56.25% (the narrow floorplan) | `make check-utilisation`, `make check-spares` |
 | Outline | die at most 22,911 um2 base, 20,850 um2 narrow (locked) | 184.464 x 124.2 um (22,910 um2) | 167.616 x 124.2 um (20,818 um2) | the narrow outline's | the narrow outline's | `signoff run` (goals) |
@@ -48,7 +50,7 @@ Each figure names the run that gave it. The first three columns come from `make 
 | Static IR drop | 2.5% per rail | VDD 0.92%, VSS 1.28%, 35.5 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | `signoff run` (power, ir) |
 | Router markers | 0 after the main route and after the ECO's | 0 and 0 | 0 after the main route (7 passes); the timing ECO had nothing to route | 0 after the ECO's route (4 passes) | 0 after the ECO's route (3 passes) | `make signoff` (logs of 5_2_route and 6_1_eco) |
 | Routing, DRC, LVS, antennas | clean | clean (ASAP7 has no antenna rules) | clean | clean | clean | `signoff run` (routing, drc, lvs, antenna) |
-| Whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF OPEN (30 passed, `frozen` open on the spare flops, a `tool:` row) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks, `--record`) | `runs/release_1_2.rst` |
+| Whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, `--record`; 31 with `--release`) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks, `--record`) | `runs/release_1_2.rst`, `runs/release_1_3.rst` |
 
 The plan estimated 48,000 cells. The first synthesis gave 17,140 cells with a 16-entry coalescing file and 21,824 with 32, the largest accepted size, so `COAL_ENTRIES` is 32 and the planned size is corrected to about 22,000 cells. Nothing was added to reach the estimate.
 
@@ -117,7 +119,6 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
   * 109 loads `address_q` at every gated `pclk` edge while `request` and the synchronised acknowledge are low. The core copies it only while the synchronised request is high, which ends before the next such edge, so the copied address is the same.
 * The stale-demand guard after an abort rests on the sweep's fence (8 cycles) being longer than the sum banks' latency (3 cycles). The bound checker `tb/tra_tb_inside.sv`, run by `tb/inside.sh` in `make ci`, fails when pass 1 takes a demand of an earlier reallocation. With the fence cut to 1 cycle it fails on `+test=abort` while the ports' bench still passes (`[[fault]] fence_below_latency`). A fence of 2 cycles passed seeds 1 to 6 in a copy, so "longer than the latency" is a sufficient condition and not the exact one. The fence's branch for a request left over from the aborted pass (`rtl/tra_sweep.v`, lines 217 and 218) is reached by no run.
 * The RTL also holds a start while a parameter read is in the parameter banks; the specification names only writes.
-* Release 1.2: sign-off's `frozen` check counts the 48 spare flops as added logic of the narrow outline, while `signoff help closing` says that spares need no entry. The item stands open as a `tool:` row in `signoff/pending`, and `make check-spares` stands in for it, so the narrow outline is `SIGNOFF OPEN`, not signed off, and `--release` cannot pass it. Sign-off 1.6d, in the release 1.3 build, gave the same result.
 * Release 1.3: `make signoff` with the reset ECO in it has not run from a clean checkout as one command. Its parts ran in one clone (`runs/release_1_3.rst`).
 * Release 1.3: at the first edge after a reset falls, a register behind one of the four outputs can change as the synchronised reset rises, so the output can pulse for a moment. Receivers on the same clock do not see it; a receiver of `irq` on another clock could. A transfer whose setup phase comes at the first `pclk` edge after `prst_n` falls is answered with `apb_pslverr` after the reset (interface document).
 * Release 1.3: the bench's update driver does not count an update as taken while `rst_n` is low, so on an earlier layout the update handed over at edge 2 is offered again, and only the `upd_ready` check of `reset_outputs` shows the fault. Its core resets all fall in the output pass, never in the first pass or with the coalescing file full. The masks add an inverter and a NOR2 to each output, and the worst clock-to-output arc grows to 777.9 ps at SS (`upd_ready`); the port budgets are still met.

@@ -130,6 +130,7 @@ e25b37a    signoff     +20.5       0        +12.4       --        0        ECO, 
 10839f1    6_1_eco     --          --       --          --        0        reset ECO, 3 passes (26)
 0e3edfa    signoff     +20.5       0        +12.3       --        0        reset ECO, PASS (26)
 ffb238b    signoff     +20.4       0        +12.5       --        0        narrow, PASS (27)
+ffb238b    signoff     +20.5       0        +12.3       --        0        reset ECO, release (27)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -222,3 +223,5 @@ the first, at f6c58b7, failed ``electrical`` and was replaced), then
 where the 48 spare flops are listed under ``frozen.except``: ``signoff
 run -D outline=narrow --record`` gave ``SIGNOFF PASS`` (30 checks) and
 ``--release`` gave ``SIGNOFF PASS`` (31 checks) (``release_1_3.rst``).
+In the same clone, ``signoff run -D outline=reset_eco --release`` on the
+layout of row (26) gave ``SIGNOFF PASS`` (31 checks).

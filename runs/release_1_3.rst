@@ -130,6 +130,11 @@ spares named from ``build/reset_eco/spares_used.txt`` and every other
 spare on its tie, and ``make OUTLINE=reset_eco check-pins`` found no pin
 moved.
 
+``signoff run -D outline=reset_eco --release`` on the same layout, in
+the clone pulled to ffb238b (-j 4, 44 min), gave ``SIGNOFF PASS
+hosta_tra-reset_eco: 31 passed; not applicable: lock, antenna, levels``,
+with ``record`` passing on 20 of 20 items against the committed row.
+
 Release 1.1's ECO against the reset ECO, both from this build (ps unless
 stated):
 

@@ -4,7 +4,7 @@ Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps th
 
 ![Narrow outline, routed, signal metal: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan; SRAMs in grey, and the M8 and M9 supply straps outlined in grey](runs/narrow_routed.png)
 
-**Release 1.3.** The reset masks of `upd_ready`, `alw_valid`, `apb_pready` and `irq` are made in eight spare cells of release 1.1's ECO'd narrow database, in metal alone, and `signoff run -D outline=reset_eco --record` on that layout gives `SIGNOFF PASS` (30 checks), with `frozen` holding ports, pins, pin order, outline, clock tree, placement and base layers and no cell added, removed, moved or resized. Every own check passes and no pin moved. It was built and judged in a clean clone of e25b37a, whose `make signoff` rebuilt the base, the narrow outline and release 1.1's ECO with release 1.2's databases exactly (base and ECO `SIGNOFF PASS`, narrow `SIGNOFF OPEN` on the same `tool:` row), then pulled to the release 1.3 commits. `make signoff` has not yet run end to end with the new level in it (`runs/release_1_3.rst`).
+**Release 1.3.** The reset masks of `upd_ready`, `alw_valid`, `apb_pready` and `irq` are made in eight spare cells of release 1.1's ECO'd narrow database, in metal alone, and `signoff run -D outline=reset_eco --record` on that layout gives `SIGNOFF PASS` (30 checks), and `--release` at ffb238b `SIGNOFF PASS` (31 checks), with `frozen` holding ports, pins, pin order, outline, clock tree, placement and base layers and no cell added, removed, moved or resized. Every own check passes and no pin moved. It was built and judged in a clean clone of e25b37a, whose `make signoff` rebuilt the base, the narrow outline and release 1.1's ECO with release 1.2's databases exactly (base and ECO `SIGNOFF PASS`, narrow `SIGNOFF OPEN` on the same `tool:` row), then pulled to the release 1.3 commits. `make signoff` has not yet run end to end with the new level in it (`runs/release_1_3.rst`).
 
 **Narrow outline signed off.** Sign-off's `frozen` check counts the narrow outline's 48 spare flops as added registers. `signoff/outline_narrow.toml` lists them under `frozen.except` with its reason, as `signoff help closing` gives for an added flop, and `make check-spares` holds each of them to its cluster. On release 1.2's narrow database (md5 269478cf), in the release 1.3 clone pulled to ffb238b, `signoff run -D outline=narrow --record` gives `SIGNOFF PASS` (30 checks) and `--release` gives `SIGNOFF PASS` (31 checks). The `tool:` row that held the item open is removed, and `signoff/pending` with it (`runs/release_1_3.rst`, "The narrow outline's frozen check").
 
@@ -50,7 +50,7 @@ Each figure names the run that gave it. The first three columns come from `make 
 | Static IR drop | 2.5% per rail | VDD 0.92%, VSS 1.28%, 35.5 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | VDD 0.84%, VSS 1.30%, 35.6 mW | `signoff run` (power, ir) |
 | Router markers | 0 after the main route and after the ECO's | 0 and 0 | 0 after the main route (7 passes); the timing ECO had nothing to route | 0 after the ECO's route (4 passes) | 0 after the ECO's route (3 passes) | `make signoff` (logs of 5_2_route and 6_1_eco) |
 | Routing, DRC, LVS, antennas | clean | clean (ASAP7 has no antenna rules) | clean | clean | clean | `signoff run` (routing, drc, lvs, antenna) |
-| Whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, `--record`; 31 with `--release`) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks, `--record`) | `runs/release_1_2.rst`, `runs/release_1_3.rst` |
+| Whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks, `--record`; 31 with `--release`) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks, `--record`; 31 with `--release`) | `runs/release_1_2.rst`, `runs/release_1_3.rst` |
 
 The plan estimated 48,000 cells. The first synthesis gave 17,140 cells with a 16-entry coalescing file and 21,824 with 32, the largest accepted size, so `COAL_ENTRIES` is 32 and the planned size is corrected to about 22,000 cells. Nothing was added to reach the estimate.
 

@@ -3,7 +3,7 @@ Hosta-TRA integration
 
 Hosta-TRA is one flat block on ASAP7, clocked at 900 MHz, with twelve single-port SRAMs (fakeram) standing along its north and south edges. Rate updates enter at the west edge and allowances leave at the east edge, both through a middle band of about 31 um between the two SRAM rows. APB4, the clocks, the resets and scan share the north edge, in a gap between the flow table and the sum banks, where the clock entry and the root clock gates also sit. The south edge has no pins. What the ports do is in the interface document (``doc/interface.rst``), and how the block works is in the specification (``doc/specification.rst``). This page is for the owner of the chip, who places the block and connects it.
 
-Both outlines are built by one ``make signoff`` and judged by the whole ``signoff run``. Release 1.0.1 gave ``SIGNOFF PASS`` for the base and for the narrow outline, which is built from the base's frozen netlist (``runs/release_1_0_1.rst``). Release 1.0's runs are in ``runs/release.rst``.
+Both outlines are built by one ``make signoff`` and judged by the whole ``signoff run``. Release 1.0.1 gave ``SIGNOFF PASS`` for the base and for the narrow outline, which is built from the base's frozen netlist (``runs/release_1_0_1.rst``). In release 1.3's build one ``make signoff`` gave ``SIGNOFF PASS`` for the base, the narrow outline, release 1.1's ECO and release 1.3's reset ECO (``runs/release_1_3.rst``). Release 1.0's runs are in ``runs/release.rst``.
 
 Release 1.1
 -----------

@@ -131,6 +131,10 @@ e25b37a    signoff     +20.5       0        +12.4       --        0        ECO, 
 0e3edfa    signoff     +20.5       0        +12.3       --        0        reset ECO, PASS (26)
 ffb238b    signoff     +20.4       0        +12.5       --        0        narrow, PASS (27)
 ffb238b    signoff     +20.5       0        +12.3       --        0        reset ECO, release (27)
+ffb238b    signoff     +19.8       0        +13.3       --        0        base, PASS (28)
+ffb238b    signoff     +20.4       0        +12.5       --        0        narrow, PASS (28)
+ffb238b    signoff     +20.5       0        +12.4       --        0        ECO, PASS (28)
+ffb238b    signoff     +20.5       0        +12.3       --        0        reset ECO, PASS (28)
 =========  ==========  ==========  =======  ==========  ========  =======  ===============
 
 (1) Trial global route on the placed database, ideal clocks.
@@ -225,3 +229,6 @@ run -D outline=narrow --record`` gave ``SIGNOFF PASS`` (30 checks) and
 ``--release`` gave ``SIGNOFF PASS`` (31 checks) (``release_1_3.rst``).
 In the same clone, ``signoff run -D outline=reset_eco --release`` on the
 layout of row (26) gave ``SIGNOFF PASS`` (31 checks).
+(28) ``make signoff`` on a clean clone of commit ffb238b, 5 h 10 min, status
+0: all four levels, with the databases of rows (25) and (26)
+exactly, each ``SIGNOFF PASS`` in its own ``signoff run``.

@@ -201,13 +201,32 @@ the narrow database of the build (md5 269478cf, release 1.2's):
 Its figures are those of the README's narrow column: setup ``func``
 +20.4 ps at SS, hold ``func`` +12.5 ps at FF, 35.6 mW.
 
+One build of all four levels
+----------------------------
+
+``make signoff`` ran on a clean clone of ffb238b, with ``build/`` an
+empty link under ``/var/cache``, on 15 cores, beside the two
+``--release`` runs above for its first hour. It took 5 h 10 min (18577 s)
+and ended with status 0. It built the base, the narrow outline,
+release 1.1's ECO and the reset ECO, and each level's own ``signoff
+run`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS hosta_tra-base: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS hosta_tra-narrow: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS hosta_tra-eco: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS hosta_tra-reset_eco: 31 passed; not applicable: lock, antenna, levels
+
+Every own check passed on each level, and ``check-pins`` passed for the
+narrow outline, the ECO and the reset ECO. The final databases equal the
+earlier build's: base 57e4aa94, narrow 269478cf, ECO 1e47a4bd, reset
+ECO 8254a7e6. The narrow outline's setup repair after the tree took
+4,670 s in this build.
+
 What went unchecked
 -------------------
 
-* ``make signoff`` with the reset ECO in it has not run end to end from a
-  clean checkout. The three earlier levels came from the clean clone's
-  ``make signoff`` at e25b37a, and the reset ECO from make targets and a
-  ``signoff run`` in the same clone at later commits.
 * At the first edge after a reset falls, a register behind one of the
   four outputs can change while the synchronised reset rises, so the
   output can pulse for a moment. A receiver on the same clock does not

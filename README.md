@@ -4,7 +4,7 @@ Hosta-TRA is the tenant aggregate rate allocator of a 400G SmartNIC. It keeps th
 
 ![Narrow outline, routed, signal metal: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan; SRAMs in grey, and the M8 and M9 supply straps outlined in grey](runs/narrow_routed.png)
 
-**Release 1.3.** The reset masks of `upd_ready`, `alw_valid`, `apb_pready` and `irq` are made in eight spare cells of release 1.1's ECO'd narrow database, in metal alone, and `signoff run -D outline=reset_eco --record` on that layout gives `SIGNOFF PASS` (30 checks), and `--release` at ffb238b `SIGNOFF PASS` (31 checks), with `frozen` holding ports, pins, pin order, outline, clock tree, placement and base layers and no cell added, removed, moved or resized. Every own check passes and no pin moved. It was built and judged in a clean clone of e25b37a, whose `make signoff` rebuilt the base, the narrow outline and release 1.1's ECO with release 1.2's databases exactly (base and ECO `SIGNOFF PASS`, narrow `SIGNOFF OPEN` on the same `tool:` row), then pulled to the release 1.3 commits. `make signoff` has not yet run end to end with the new level in it (`runs/release_1_3.rst`).
+**Release 1.3.** The reset masks of `upd_ready`, `alw_valid`, `apb_pready` and `irq` are made in eight spare cells of release 1.1's ECO'd narrow database, in metal alone, and `signoff run -D outline=reset_eco --record` on that layout gives `SIGNOFF PASS` (30 checks), and `--release` at ffb238b `SIGNOFF PASS` (31 checks), with `frozen` holding ports, pins, pin order, outline, clock tree, placement and base layers and no cell added, removed, moved or resized. Every own check passes and no pin moved. It was built and judged in a clean clone of e25b37a, whose `make signoff` rebuilt the base, the narrow outline and release 1.1's ECO with release 1.2's databases exactly (base and ECO `SIGNOFF PASS`, narrow `SIGNOFF OPEN` on the same `tool:` row), then pulled to the release 1.3 commits. `make signoff` on a clean clone of ffb238b, with an empty build folder, then ran end to end as one command with the new level in it, in 5 h 10 min with status 0: `SIGNOFF PASS` for all four levels in its own `signoff run` (base 30 checks, narrow 31, ECO 31, reset ECO 31), every own check and the three pin checks passing, and every final database equal to the earlier build's (`runs/release_1_3.rst`, "One build of all four levels").
 
 **Narrow outline signed off.** Sign-off's `frozen` check counts the narrow outline's 48 spare flops as added registers. `signoff/outline_narrow.toml` lists them under `frozen.except` with its reason, as `signoff help closing` gives for an added flop, and `make check-spares` holds each of them to its cluster. On release 1.2's narrow database (md5 269478cf), in the release 1.3 clone pulled to ffb238b, `signoff run -D outline=narrow --record` gives `SIGNOFF PASS` (30 checks) and `--release` gives `SIGNOFF PASS` (31 checks). The `tool:` row that held the item open is removed, and `signoff/pending` with it (`runs/release_1_3.rst`, "The narrow outline's frozen check").
 
@@ -119,7 +119,6 @@ The RTL is frozen at commit c330bcc (`Set COAL_ENTRIES to 32`). From there on, a
   * 109 loads `address_q` at every gated `pclk` edge while `request` and the synchronised acknowledge are low. The core copies it only while the synchronised request is high, which ends before the next such edge, so the copied address is the same.
 * The stale-demand guard after an abort rests on the sweep's fence (8 cycles) being longer than the sum banks' latency (3 cycles). The bound checker `tb/tra_tb_inside.sv`, run by `tb/inside.sh` in `make ci`, fails when pass 1 takes a demand of an earlier reallocation. With the fence cut to 1 cycle it fails on `+test=abort` while the ports' bench still passes (`[[fault]] fence_below_latency`). A fence of 2 cycles passed seeds 1 to 6 in a copy, so "longer than the latency" is a sufficient condition and not the exact one. The fence's branch for a request left over from the aborted pass (`rtl/tra_sweep.v`, lines 217 and 218) is reached by no run.
 * The RTL also holds a start while a parameter read is in the parameter banks; the specification names only writes.
-* Release 1.3: `make signoff` with the reset ECO in it has not run from a clean checkout as one command. Its parts ran in one clone (`runs/release_1_3.rst`).
 * Release 1.3: at the first edge after a reset falls, a register behind one of the four outputs can change as the synchronised reset rises, so the output can pulse for a moment. Receivers on the same clock do not see it; a receiver of `irq` on another clock could. A transfer whose setup phase comes at the first `pclk` edge after `prst_n` falls is answered with `apb_pslverr` after the reset (interface document).
 * Release 1.3: the bench's update driver does not count an update as taken while `rst_n` is low, so on an earlier layout the update handed over at edge 2 is offered again, and only the `upd_ready` check of `reset_outputs` shows the fault. Its core resets all fall in the output pass, never in the first pass or with the coalescing file full. The masks add an inverter and a NOR2 to each output, and the worst clock-to-output arc grows to 777.9 ps at SS (`upd_ready`); the port budgets are still met.
 * Release 1.2: the setup repair after the clock tree took 2,707 s on the narrow outline with spares, against 578 s without, with 1,200 moves against 606. The cause was not traced.
